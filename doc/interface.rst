@@ -103,7 +103,8 @@ target    resource                          word width   bytes per word
 9         ring registers (ring side)        32 bits      4
 ========= ================================= ============ ===================
 
-The address increments after each word and wraps within 512 words. A write
+Targets 10 to 15 are ignored like an unknown command. The address increments
+after each word and wraps within 512 words. A write
 frame that ends inside a word discards that word. A read frame that ends early
 leaves the remaining words unread.
 
@@ -112,7 +113,7 @@ the read data, least significant byte first, and leaves ``ring_out_valid``
 as it came. The host fills slots with any value. The pad bytes give the read
 its crossing time: the request for word n is issued when the first byte of
 that word's slot position minus eight arrives, and the data is back within
-six ring cycles. If a word is still missing when its first slot byte passes,
+five ring cycles. If a word is still missing when its first slot byte passes,
 the slot bytes are sent as ``0x00`` and ``RING_STATUS.reply_late`` is set.
 
 Load time
@@ -120,8 +121,8 @@ Load time
 
 The block accepts bytes at line rate, one per ``ring_clk`` cycle. A full
 image is 16,384 bytes for the four ``bank64`` and 8,192 bytes for the four
-``bank32``. Written as 48 frames of 256 words, each with a five-byte header
-and one idle cycle, it takes 24,576 + 48 x 6 = 24,864 ring cycles, which is
+``bank32``. Written as 16 frames of 256 words, each with a five-byte header
+and one idle cycle, it takes 24,576 + 16 x 6 = 24,672 ring cycles, which is
 0.99 ms at 25 MHz. State and staging words need not be loaded, since a restart
 clears them.
 
@@ -181,20 +182,29 @@ A ring reset alone:
 - flushes both FIFOs. A word is written to a bank whole or not at all,
 - leaves the compute domain running, its registers unchanged.
 
-An access may start in the first cycle after either reset ends. For the ring,
-the first byte of a frame may arrive in the first cycle after
-``ring_rst_n`` rises if ``ring_in_valid`` was low in the last cycle of the
-reset. For the compute domain, a sample offered in the first cycle after
-``rst_n`` rises is ignored if the synchronized reset is still asserted and is
-otherwise dropped and counted, since the block is held.
+An access may be offered in the first cycle after either reset ends, and its
+outcome is defined. The ring parser needs three ``ring_clk`` edges to leave
+reset, so the first byte of a frame is taken from the fourth edge at which
+``ring_rst_n`` is sampled high, after a cycle with ``ring_in_valid`` low. A
+frame that starts earlier is neither parsed nor forwarded. After a compute
+reset, a ring frame that starts in the first ring cycle after ``rst_n`` rises
+is served once the FIFO flush handshake reopens (four to seven ``clk`` edges),
+or cut with ``RING_STATUS.compute_reset`` set if a word of it arrives before.
+A sample offered in the first cycle after ``rst_n`` rises is ignored while the
+synchronized reset is still asserted and is otherwise dropped and counted,
+since the block is held.
 
 Wake latency
 ~~~~~~~~~~~~
 
 A write or read that crosses into the compute domain while the block is idle
-wakes the gated logic itself. The word is visible to the compute side three
-``clk`` cycles after the ``ring_clk`` edge that writes it into the FIFO (two
-synchronizer stages and the wake flop), and reaches the bank one cycle later.
+wakes the gated logic itself. Counting ``clk`` edges after the ``ring_clk``
+edge that writes the word into the FIFO, the pointer is synchronized at edge
+2, the wake flop opens the gates at edge 3, the request reaches the bank
+wrapper at edge 4 and the macro samples it at edge 6. Each step is one edge
+later when the first ``clk`` edge misses the crossing. A read is back on the
+ring side at most five ring cycles after its request, so the eight pad bytes
+leave three cycles of margin.
 
 Registers
 ---------
@@ -207,7 +217,7 @@ word    name                kind reset     fields
 ======= =================== ==== ========= ===================================================
 0       ``CONTROL``         RW   0         [0] ``run``, [1] ``full_solve``: every solve runs
                                            all eight iterations
-1       ``STATUS``          RO,  0         [0] ``held``, [1] ``ready``, [2] ``dropped``,
+1       ``STATUS``          RO,  0x1       [0] ``held``, [1] ``ready``, [2] ``dropped``,
                             W1C            [3] ``refused``, [4] ``solve_late``
 2       ``DROP_COUNT``      RO,  0         [15:0] dropped samples, saturating. Any write
                             W              clears it.

@@ -61,8 +61,9 @@ and ``yl = y & 255``. Two 24 x 16 products give the square scaled by 2^-8::
     e = y*yh + rne(y*yl, 8)          # equals rne(y*y, 8)
 
 Each channel has an unsigned 44-bit energy accumulator that adds ``e`` for
-every sample of a frame. A full-scale input for 32 samples reaches 2^43, so
-the accumulator holds any frame. The solver reads and clears it at the end of
+every sample of a frame. Thirty-two section outputs of -2^23 reach 2^43, so
+the accumulator holds any frame. A full-scale sine at a channel's centre
+reaches about 2^42. The solver reads and clears it at the end of
 the frame.
 
 Synthesis
@@ -87,8 +88,17 @@ Flat-fit response
 ~~~~~~~~~~~~~~~~~
 
 With every gain at 0 dB, the model's bit-exact response from 200 Hz to 8 kHz
-is given in the table below (``make model-report``). It is a measured property
-of the filterbank and its synthesis weights.
+is given in the table below (``make model-report``), measured with a
+multisine. It is a measured property of the filterbank and its synthesis
+weights.
+
+After a loud low-frequency input followed by digital silence, the lowest
+channels settle on small constants set by the rounding (up to about 4,200
+LSB of a 24-bit section output, and 0 to 4 LSB at the output), and bands 0 to
+4 keep a level near 17.4. This is a property of the fixed-point filters, kept
+small by placing the compensation sections first and the resonator whose
+zero is nearest z = 1 last. An impulse therefore does not measure the
+flat-fit response.
 
 .. include:: model_report.rst
 
@@ -98,12 +108,19 @@ Loudness solver
 The solver works once per frame on the 64 band energies. A band is a channel.
 Levels and loudness are kept as base-2 logarithms in Q6.10, gains in Q4.11
 (log2 of amplitude). Because energy is the square of amplitude, a gain
-``g`` in Q4.11 adds exactly ``g`` to a Q6.10 log energy.
+``g`` in Q4.11 adds exactly ``g`` to a Q6.10 log energy. Levels ``lambda``,
+the class limits ``tau`` and ``epsilon`` are unsigned. Targets, ``v``,
+``ls``, ``N`` and ``err`` are signed and kept exact (18, 20 and 21 bits for
+``ls``, ``N`` and ``err``). The register fields ``mu``, ``kappa`` and
+``alpha`` are unsigned 16-bit values, and ``kappa`` must stay below 32,768 so
+that ``gs`` stays within the range of ``ash``.
 
 Tables
 ~~~~~~
 
-Each ``bank64`` holds a copy of two 128-entry tables, loaded with the fitting:
+Each ``bank64`` holds a copy of two 128-entry tables, loaded with the fitting.
+The copies must be equal, and the solver reads the copy in the bank of the
+band it works on:
 
 - ``LOG2[m] = round(65536 * log2(1 + m/128))``, capped at 65,535,
 - ``EXP2[m] = round(32768 * 2^(m/128))``.
@@ -136,8 +153,9 @@ For frame f, with ``E[i]`` the energy accumulators of the 64 bands:
 
    a. ``v[j] = lambda[j] + gamma[j]``, and the block exponent
       ``B = max over j of (v[j] >>> 10)``.
-   b. Gained excitation, 24 bits:
-      ``X[j] = (EXP2[(v[j] >>> 3) & 127] << 7) >> (B - (v[j] >>> 10))``.
+   b. Gained excitation, below 2^23:
+      ``X[j] = (EXP2[(v[j] >>> 3) & 127] << 7) >> (B - (v[j] >>> 10))``. The
+      shift can reach about 75, and any shift of 23 or more gives 0.
    c. Spreading over sixteen neighbours, with the weights of the band's level
       class: ``S[i] = sum over k of W[i][c[i]][k] * X[i-8+k]``, for
       ``0 <= i-8+k <= 63``. ``S`` is a 44-bit signed sum.
@@ -149,7 +167,10 @@ For frame f, with ``E[i]`` the energy accumulators of the 64 bands:
    e. ``err = T[i] - N``, and
       ``gamma[i] = clamp(gamma[i] + ((err*mu) >>> 15), -16384, 16383)``.
    f. The solve stops after this iteration if ``max |err| < epsilon`` and
-      ``CONTROL.full_solve`` is 0, and after the eighth in any case.
+      ``CONTROL.full_solve`` is 0, and after the eighth in any case. ``err``
+      is the one computed in this iteration, before its update. An iteration
+      shrinks the error by only about 6% with the reset value of ``mu``, so
+      with the reset ``epsilon`` nearly every solve runs eight iterations.
 
    ``gamma`` starts each solve from the previous solve's result.
 5. Smoothing. ``gs[i] = gs[i] + (((gamma[i] - gs[i]) * kappa) >>> 15)``.
@@ -166,7 +187,9 @@ For frame f, with ``E[i]`` the energy accumulators of the 64 bands:
    the first pass of frame f+2.
 
 With ``gs`` = 0, ``mant`` is 32,768 and ``ash`` is 8, so a weight ``w0`` of
-32,767 passes the channel at unit gain.
+32,767 passes the channel at unit gain within 2^-14. The applied weights
+``a0``, ``a1`` of section 7 are not the feedback coefficient ``a1`` of
+coefficient word 0.
 
 Gain low-pass
 ~~~~~~~~~~~~~
@@ -333,7 +356,9 @@ word          content
               positions of coefficient word 1
 ============= ==============================================================
 
-The copy into section 7 is a masked write of bits [63:32] and [23:20].
+The copy into section 7 is a masked write of bits [63:32] and [23:20]. The
+applied-weight fields of section 7, the state words and the staging words
+need not be loaded, since a restart writes them.
 
 ``bank32`` b (``RM_IHPSG13_1P_512x32_c2_bm_bist``) holds the spreading
 weights of bands 16b to 16b+15. Weight ``W[i][c][k]`` (band i of the bank,
@@ -366,8 +391,8 @@ access is in flight. A reset of one domain is synchronized into the other to
 flush the two FIFOs there.
 
 The domains meet only in two asynchronous FIFOs of four entries with
-Gray-coded pointers: ring to compute carries assembled words with target,
-address and mask, compute to ring carries read data. Entry flops have no
+Gray-coded pointers: ring to compute carries whole assembled words with their
+target and address, compute to ring carries read data. Entry flops have no
 reset. The compute-side read pointer synchronizer and one wake flop run on the
 ungated clock. Crossings are bounded at 8 ns with ``set_max_delay``.
 
