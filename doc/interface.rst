@@ -123,7 +123,7 @@ The block accepts bytes at line rate, one per ``ring_clk`` cycle. A full
 image is 16,384 bytes for the four ``bank64`` and 8,192 bytes for the four
 ``bank32``. Written as 16 frames of 256 words, each with a five-byte header
 and one idle cycle, it takes 24,576 + 16 x 6 = 24,672 ring cycles, which is
-0.99 ms at 25 MHz. State and staging words need not be loaded, since a restart
+0.99 ms at 25 MHz. State and reserved words need not be loaded, since a restart
 clears them.
 
 Resources shared by requests
@@ -142,12 +142,12 @@ ring frame while the compute domain is in reset  the frame is cut: its remaining
 compute reset while words are queued             the queued words are discarded with the frame
 ring reset while a word crosses                  the word is written whole or not at all
 pass and solver on one ``bank64`` cycle          the pass wins; the solver waits for a free cycle
-solver staging copy and the next pass            the copy of channel c finishes before the pass
+solver weight copy and the next pass             the copy of channel c finishes before the pass
                                                  reads section 7 of channel c (timing table in
                                                  the specification)
 sample during hold, clearing or reset            see the sample stream table
 ``CONTROL.run`` cleared during a pass            the pass and its output finish, the solve and its
-                                                 staging copy are cancelled, ``STATUS.held``
+                                                 weight copy are cancelled, ``STATUS.held``
                                                  rises when nothing is in flight
 ``CONTROL.run`` set                              restart: states cleared, initial gains applied,
                                                  ``STATUS.ready`` rises when done
@@ -212,25 +212,25 @@ Registers
 Compute-side registers (target 8) are 32 bits wide. Sticky status bits are
 cleared by writing 1.
 
-======= =================== ==== ========= ===================================================
-word    name                kind reset     fields
-======= =================== ==== ========= ===================================================
-0       ``CONTROL``         RW   0         [0] ``run``, [1] ``full_solve``: every solve runs
-                                           all eight iterations
-1       ``STATUS``          RO,  0x1       [0] ``held``, [1] ``ready``, [2] ``dropped``,
-                            W1C            [3] ``refused``, [4] ``solve_late``
-2       ``DROP_COUNT``      RO,  0         [15:0] dropped samples, saturating. Any write
-                            W              clears it.
-3       ``SOLVER_STEP``     RW   0x2000    [15:0] gain step ``mu``, Q1.15
-4       ``SMOOTHING``       RW   0x063E    [15:0] low-pass coefficient ``kappa``, Q1.15
-5       ``TOLERANCE``       RW   0x0040    [15:0] early-stop error ``epsilon``, Q6.10
-6       ``LOUDNESS``        RW   0x1000    [15:0] loudness exponent ``alpha``, Q2.14
-7       ``CLASS_LOW``       RW   0x78006000 [15:0] ``tau1``, [31:16] ``tau2``, Q6.10
-8       ``CLASS_HIGH``      RW   0x00009000 [15:0] ``tau3``, Q6.10
-9       ``SOLVE_INFO``      RO   0         [3:0] iterations of the last solve,
-                                           [31:16] completed solves, wrapping
-10      ``IDENT``           RO   0xD5C00001 block identity and revision
-======= =================== ==== ========= ===================================================
+======= =================== ==== =========== ===================================================
+word    name                kind reset       fields
+======= =================== ==== =========== ===================================================
+0       ``CONTROL``         RW   0           [0] ``run``, [1] ``full_solve``: every solve runs
+                                             all eight iterations
+1       ``STATUS``          RO,  0x1         [0] ``held``, [1] ``ready``, [2] ``dropped``,
+                            W1C              [3] ``refused``, [4] ``solve_late``
+2       ``DROP_COUNT``      RO,  0           [15:0] dropped samples, saturating. Any write
+                            W                clears it.
+3       ``SOLVER_STEP``     RW   0x2000      [15:0] gain step ``mu``, Q1.15
+4       ``SMOOTHING``       RW   0x063E      [15:0] low-pass coefficient ``kappa``, Q1.15
+5       ``TOLERANCE``       RW   0x0040      [15:0] early-stop error ``epsilon``, Q6.10
+6       ``LOUDNESS``        RW   0x1000      [15:0] loudness exponent ``alpha``, Q2.14
+7       ``CLASS_LOW``       RW   0x78006000  [15:0] ``tau1``, [31:16] ``tau2``, Q6.10
+8       ``CLASS_HIGH``      RW   0x00009000  [15:0] ``tau3``, Q6.10
+9       ``SOLVE_INFO``      RO   0           [3:0] iterations of the last solve,
+                                             [31:16] completed solves, wrapping
+10      ``IDENT``           RO   0xD5C00001  block identity and revision
+======= =================== ==== =========== ===================================================
 
 Reads of unlisted words return zero, and writes to them are ignored.
 

@@ -182,9 +182,9 @@ For frame f, with ``E[i]`` the energy accumulators of the 64 bands:
        a1   = (mant * w1) >>> 16
        ash  = n + 8
 
-   These are written to the bank's staging words during frame f+1 and copied
-   into section 7's coefficient word 1 between the last pass of frame f+1 and
-   the first pass of frame f+2.
+   The solver keeps them in its band registers at the end of the solve,
+   during frame f+1, and writes them into section 7's coefficient word 1
+   between the last pass of frame f+1 and the first pass of frame f+2.
 
 With ``gs`` = 0, ``mant`` is 32,768 and ``ash`` is 8, so a weight ``w0`` of
 32,767 passes the channel at unit gain within 2^-14. The applied weights
@@ -279,47 +279,63 @@ Frame and solve
 ~~~~~~~~~~~~~~~
 
 - The energy of frame f is complete once the pass of its 32nd sample ends.
-  The solver then reads and clears all 64 energy accumulators in channel order,
-  8 cycles per channel, before the next pass reaches any of them (the earliest
-  is ``G0 + 67`` of the next pass, at least 116 cycles later).
+  The sequencer signals the end of the frame at ``t + 542``, after the last
+  bank access of the pass (``t + 535``) and the last energy product
+  (``t + 541``). The solver then reads and clears all 64 energy accumulators
+  in channel order, about 14 cycles per channel for the eight lanes, before
+  the next pass reaches any of them (the earliest is ``G0 + 67`` of the next
+  pass).
 - The solve of frame f runs during frame f+1. It uses each ``bank64``'s free
   cycles, the spare multiplier slots of every lane and the ``bank32`` of each
   lane pair. It is never stalled as a whole.
-- At the end of the last pass of frame f+1 the staging words of a finished
-  solve are copied into section 7's coefficient words, channel 0 of both lanes
-  first: 16 reads and 16 masked writes per bank, 32 of the 49 free cycles
-  before the next pass. The first read of section 7 in the next pass is lane A
-  channel 0 at ``G0 + 52``.
+- At the end of the last pass of frame f+1 the applied weights of a finished
+  solve are written into section 7's coefficient words, channel 0 of both
+  lanes first: 16 masked writes per bank, which end 19 cycles after the end
+  of the frame when every cycle is granted. At full load the bank has 42 free
+  cycles before the next pass, and the first read of section 7 in the next
+  pass is lane A channel 0 at ``G0 + 52``.
 - A solve still running at that point is dropped, ``STATUS.solve_late`` is set,
   and the previous gains stay. The next solve then starts.
 
 Demand and supply for an eight-iteration solve at full load (one frame,
-18,432 cycles, less 64 for the snapshot):
+18,432 cycles). The last row is the solver's own sequence, which binds:
 
 =========================== ============================ ================== =========
 resource                    demand per solve             supply per frame   margin
 =========================== ============================ ================== =========
-each ``bank64``             16 log2 (snapshot) + 8 x 32   32 x 64 = 2,048    84%
-                            (exp2, log2) + 16 exp2 + 16
-                            weights + 16 staging writes
-                            = 336 cycles
+each ``bank64``             16 log2 (snapshot) + 28        32 x 64 = 2,048    83%
+                            targets + 8 x 32 (exp2,
+                            log2) + 16 exp2 + 16 weights
+                            + 16 copy writes = 348
+                            cycles
 each ``bank32``             8 x 256 = 2,048 reads        18,368 cycles      89%
 each lane's multiplier      8 x 128 = 1,024 products     32 x 214 = 6,848   85%
 broadcast bus               8 x 64 = 512 words           18,368 cycles      97%
-solver cycles, critical     8 x (64 + 1,100) + 400       18,368 cycles      47%
-path (measured by the       = 9,712 (estimate, replaced
-bench)                      by the measured figure)
+solver sequence             8 x 1,728 + 2,298 = 16,122    18,432 cycles      12.5%
+                            cycles (measured)
 =========================== ============================ ================== =========
 
 A lane's spare slots in a 576-cycle period are 3 x 64 in the pass, 48 outside
 it, less the 32 energy and synthesis products (3 x 64 + 48 - 32 = 208; the
 table uses 214 with groups 64 and 65, whose filter slots are free).
 
+An iteration takes exactly three sample periods at full load (1,728 cycles).
+The broadcast and the spreading take 913 cycles, bound by the lanes' spare
+slots, the readout of the sums 116 and the update 514. The ``EXP2`` and
+``LOG2`` reads of an iteration each wait for the bank's free run between
+passes, which comes once per 576 cycles, so an iteration can grow by about 75
+cycles in the update before it slips to four periods. The solve figure was
+measured on the solver's unit bench with the pass's bank timing and the
+lanes' spare-slot timing, and the ``workload`` run confirms it: every solve
+of that run completes eight iterations before the end of the next frame.
+
 Spreading on the lanes
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The solver broadcasts ``X[j]`` for ``j`` = 0 to 63 along the macro row,
-registered once per tile. Each lane keeps the level classes of its own eight
+The solver broadcasts ``X[j]`` for every ``j`` along the macro row,
+registered once per tile, interleaved across the lanes so that every lane
+has work at once (band ``16s + 8(k & 1) + (k >> 1)`` for ``k`` = 0 to 15,
+``s`` = 0 to 3 within each ``k``). Each lane keeps the level classes of its own eight
 bands and a four-entry queue of broadcast words. For each queued ``X[j]`` and
 each of its bands ``i`` for which ``k = j - i + 8`` lies in 0 to 15, it reads
 the weight from its
@@ -352,12 +368,11 @@ word          content
               Q1.15, other bits zero
 492-495       initial gains: band i in word ``492 + i/4``, bits ``16*(i%4)``
               up, signed Q4.11
-496-511       staging: ``496 + i`` holds ``ash``, ``a0``, ``a1`` in the bit
-              positions of coefficient word 1
+496-511       reserved, written with zeros by a restart
 ============= ==============================================================
 
-The copy into section 7 is a masked write of bits [63:32] and [23:20]. The
-applied-weight fields of section 7, the state words and the staging words
+The write into section 7 is masked to bits [63:32] and [23:20]. The
+applied-weight fields of section 7, the state words and the reserved words
 need not be loaded, since a restart writes them.
 
 ``bank32`` b (``RM_IHPSG13_1P_512x32_c2_bm_bist``) holds the spreading
@@ -368,19 +383,19 @@ never uses ``bank32``.
 
 Reads are captured beside the macro with nothing between ``A_DOUT`` and the
 capture flop. BIST ports are tied inactive, ``A_DLY`` is tied high, and
-``A_BM`` carries the write mask, which the staging copy, the solver and the
+``A_BM`` carries the write mask, which the weight copy, the solver and the
 ring's bank32 writes use. No flop that drives a macro input has an
 asynchronous reset.
 
 Clocks and resets
 -----------------
 
-============ ============================= ==========================================
-clock        period                        use
-============ ============================= ==========================================
-``clk``      8.333 ns (func), 40 ns (shift) everything but the ring interface
-``ring_clk`` 40 ns (func and shift)        fitting ring, asynchronous to ``clk``
-============ ============================= ==========================================
+============ ================================ ==========================================
+clock        period                           use
+============ ================================ ==========================================
+``clk``      8.333 ns (func), 40 ns (shift)   everything but the ring interface
+``ring_clk`` 40 ns (func and shift)           fitting ring, asynchronous to ``clk``
+============ ================================ ==========================================
 
 Each reset passes a two-flop synchronizer in its own domain, on assertion and
 release (bypassed by ``test_mode``). In the compute domain the synchronized
@@ -401,7 +416,7 @@ Hold and run
 
 With ``run`` = 0 the block starts no pass and no solve, drops and counts
 samples and sends no output. Clearing ``run`` lets a pass in flight finish and
-send its output, cancels the solve and its staging copy, and raises
+send its output, cancels the solve and its weight copy, and raises
 ``STATUS.held`` once nothing is in flight. The ring reaches the banks only
 while ``held`` is 1, so ring writes never meet a pass or a solve. Setting
 ``run`` starts a restart. ``run`` is 0 after a compute reset.
@@ -503,7 +518,7 @@ unit                       count role
                                  spreading accumulators for 8 channels
 ``wdrc_bank64``            4     512x64 macro, pass/solver/ring arbiter, capture register
 ``wdrc_bank32``            4     512x32 macro, lane/ring arbiter, capture register
-``wdrc_solver``            1     snapshot, class, target, iterations, smoothing, staging
+``wdrc_solver``            1     snapshot, class, target, iterations, smoothing, weight copy
 ``wdrc_seq``               1     pass schedule, enables, restart, frame position, hold
 ``wdrc_in``                1     input register, acceptance, history, drop count
 ``wdrc_out``               1     sum tree, rounding, 800-cycle release
