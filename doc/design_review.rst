@@ -30,17 +30,17 @@ First review
      - Flat fit, 300 Hz to 6 kHz sweep: the plain channel sum is 10 to 30 dB low with about 12 dB of ripple (about 105 degrees between neighbours at crossover).
      - critical
      - Two-tap synthesis weights per channel, combined with the gain into applied weights read by the pass. The flat-fit response is a measured property in the specification.
-     - ``flat_fit``, model report
+     - ``cases`` (flat fit), model report
    * - DR3
      - ``rst_n`` falls 0.3 ns after an SRAM clock edge during a state write: asynchronously cleared wrapper flops move the address inside the hold window and can write any word.
      - critical
      - No flop that drives an SRAM input has an asynchronous reset. Banks are deselected on an edge by a synchronous reset one cycle before the rest of the domain clears.
-     - ``rst_mid_traffic``
+     - ``cases`` (eight compute resets, one at each cycle of a group)
    * - DR4
      - A ``bank32`` burst brings a word every 4 ring cycles, a four-phase handshake needs 6, and ring writes starve at full load.
      - critical
      - Words assembled on the ring side cross through a four-entry Gray-pointer FIFO. Bank access from the ring only while held, refused and flagged otherwise.
-     - ``ring_rules`` (full image at line rate, write while running refused)
+     - ``cases`` (full image at line rate and read-back), ``ring_rules`` (write while running refused)
    * - DR5
      - ``ring_rst_n`` during a request: address and data clear while the compute side still sees the request. After release the parser reads a data byte as a command.
      - major
@@ -50,17 +50,17 @@ First review
      - No input for a frame: the compute-side synchronizer, arbiter and bank are gated, so ring writes never complete.
      - major
      - Pointer synchronizer and wake flop on the ungated clock. A non-empty FIFO opens the gates of the crossing, arbiter and bank. Wake latency stated in the interface note.
-     - ``idle``
+     - ``cases`` (one idle frame, then writes and read-back)
    * - DR7
      - ``y*y`` needs 24 x 24 bits, and 32 exact squares reach 2^51 against a 44-bit accumulator: a tone 20 dB below full scale overflows.
      - major
      - Two 24 x 16 products (``y*yh``, ``y*yl``), the square scaled by 2^-8 into an unsigned 44-bit accumulator that holds 32 full-scale samples.
-     - ``full_scale_tone``
+     - ``cases`` (full-scale tone)
    * - DR8
      - A steady 48.7 Hz tone: a 32-sample frame sees part of a period, so frame energy swings from -18 to +3 dB and the gains follow.
      - minor
      - One-pole gain low-pass with a time constant of 20 frames (20 ms at the audio rate).
-     - ``tone_50hz``, model report
+     - ``cases`` (48.7 Hz tone), model report
    * - DR9
      - With 1.0 mm2 of cells the 54% core is 2,385 x 1,490 um, not the stated 2,350 x 1,470 um.
      - minor
@@ -83,17 +83,17 @@ Second review
      - ``rst_n`` falls 0.3 ns before an edge during a state write: sequencer flops clear asynchronously while unreset address flops capture, so a state word lands on a coefficient.
      - critical
      - Reset assertion is synchronized as well as release. The banks are deselected first and the other compute flops clear a cycle later.
-     - ``rst_mid_traffic``
+     - ``cases`` (eight compute resets, one at each cycle of a group)
    * - R2
-     - ``run`` cleared just after the last pass of frame f+1 starts: the pass runs 500 more cycles while ring writes are accepted, and th solver's staging copy overwrites new weights.
-     - major e
-     - The pass in flight finishes, the solve and its staging copy are cancelled, and bank access from the ring is refused until ``STATUS.held`` is set.
+     - ``run`` cleared just after the last pass of frame f+1 starts: the pass runs 500 more cycles while ring writes are accepted, and the solver's weight copy overwrites new weights.
+     - major
+     - The pass in flight finishes, the solve and its weight copy are cancelled, and bank access from the ring is refused until ``STATUS.held`` is set.
      - ``ring_rules``
    * - R3
      - A reset or a hold after ten loud frames: the restart uses the last solved gains, and the smoother, energy, frame position and history keep old values.
      - major
      - Fitted initial gains sit in words the solver never writes. Every restart rebuilds the applied weights and the smoother from them, and clears energies, frame position and history.
-     - ``rst_mid_traffic`` (``short`` replayed after each restart)
+     - ``cases`` (``short`` replayed after the compute resets)
    * - R4
      - ``ring_rst_n`` of this block alone in the middle of a burst to the next device: the forwarded tail looks like a new frame to it.
      - major
@@ -102,13 +102,13 @@ Second review
    * - R5
      - A read is followed at once by a frame for another device: read data and forwarded bytes need ``ring_out`` in the same cycles.
      - major
-     - Read frames carry eight pad bytes and one slot  ` byte per data byte. The block writes the data into the slots, so forwarding never competes.
-     - `ring_rules``
+     - Read frames carry eight pad bytes and one slot byte per data byte. The block writes the data into the slots, so forwarding never competes.
+     - ``ring_rules``
    * - R6
      - ``rst_n`` alone for 1 us during a fitting load: about three words are lost silently and the load looks complete.
      - major
-     - ``run`` is 0 after a compute reset. A compute   ` reset cuts the current ring frame, discards frames that arrive during it, and sets a sticky ``RING_STATUS.compute_reset`` in the ring domain.
-     - `ring_rules``
+     - ``run`` is 0 after a compute reset. A compute reset cuts the current ring frame, discards frames that arrive during it, and sets a sticky ``RING_STATUS.compute_reset`` in the ring domain.
+     - ``ring_rules``
 
 The first review also recomputed and found sound: the 512-cycle pass, the
 ``bank32`` capacity, the representability of the lowest channel's

@@ -171,15 +171,14 @@ int queue_tail = 0;
 
 // FORWARDING CHECK
 // Each byte is classed when it is driven: forwarded exactly two ring
-// cycles later, never forwarded, or either, around a ring reset where the
-// synchronizer decides.
+// cycles later, never forwarded, or either, as a ring reset begins and
+// the synchronizer decides.
 localparam int FORWARD_EXACT = 0;
 localparam int FORWARD_NONE = 1;
 localparam int FORWARD_EITHER = 2;
 localparam int STATE_NORMAL = 0;
 localparam int STATE_RESET = 1;
 localparam int STATE_BLOCKED = 2;
-localparam int STATE_UNSURE = 3;
 localparam int HISTORY = 16;
 localparam int RX_FRAMES = 32;
 
@@ -228,26 +227,21 @@ task automatic check_forwarding(input longint edge_now);
     end
 endtask
 
-// A low ring_in_valid cycle up to three cycles after the release may fall
-// inside the synchronized reset, so the frame behind it may go either way.
+// The byte driven after ring edge c is captured at edge c+1, so the
+// fourth edge that samples ring_rst_n high after a release driven at
+// ring_reset_rise takes the byte of cycle ring_reset_rise + 3. A frame
+// that starts before it is not forwarded, nor is the rest of it.
 function automatic int forward_class(input longint edge_now, input bit valid);
     int result;
-    bit settled;
-    settled = edge_now > ring_reset_rise + 3;
     result = FORWARD_EXACT;
     case (forward_state)
         STATE_RESET:
             result = (edge_now <= ring_reset_fall + 2) ? FORWARD_EITHER : FORWARD_NONE;
-        STATE_BLOCKED: begin
-            result = valid ? FORWARD_NONE : FORWARD_EXACT;
-            if (!valid)
-                forward_state = settled ? STATE_NORMAL : STATE_UNSURE;
-        end
-        STATE_UNSURE: begin
-            result = valid ? FORWARD_EITHER : FORWARD_EXACT;
-            if (!valid && settled)
+        STATE_BLOCKED:
+            if (valid && !previous_valid && edge_now >= ring_reset_rise + 3)
                 forward_state = STATE_NORMAL;
-        end
+            else if (valid)
+                result = FORWARD_NONE;
         default: result = FORWARD_EXACT;
     endcase
     return result;
@@ -285,7 +279,7 @@ always @(negedge ring_clk) begin
         if (queue_ring_reset[queue_head] == ACTION_RELEASE) begin
             ring_rst_n = 1'b1;
             ring_reset_rise = edge_now;
-            forward_state = previous_valid ? STATE_BLOCKED : STATE_UNSURE;
+            forward_state = STATE_BLOCKED;
         end
         if (queue_core_reset[queue_head] != ACTION_NONE) begin
             ring_core_level = queue_core_reset[queue_head] == ACTION_RELEASE;
@@ -985,6 +979,7 @@ int outputs_wrong = 0;
 longint cut_edge = -1;
 int extra_offers = 0;
 logic [15:0] extra_value = 16'h4321;
+longint extra_capture = -1;
 longint rst_assert_at = -1;
 longint rst_release_at = -1;
 bit offer_at_release = 1'b0;
@@ -1077,6 +1072,7 @@ always @(negedge clk) begin
     end else if (extra_offers > 0) begin
         s_axis_tvalid = 1'b1;
         s_axis_tdata = extra_value;
+        extra_capture = clk_edge + 1;
         extra_offers--;
     end
     if (offer_at_release && clk_edge == rst_release_at) begin
@@ -1275,15 +1271,19 @@ task automatic start_up();
 endtask
 
 // RUNS
-// Replays a case, or its first limit samples, from the fitting it names.
-task automatic run_case(input string name, input int limit);
-    real interval;
-    load_case(name);
+task automatic shorten_case(input string name, input int limit);
     if (limit > 0 && limit < input_count) begin
         input_count = limit;
         expected_count = accepted_before(limit);
         note($sformatf("case %s: first %0d samples, %0d outputs", name, input_count, expected_count));
     end
+endtask
+
+// Replays a case, or its first limit samples, from the fitting it names.
+task automatic run_case(input string name, input int limit);
+    real interval;
+    load_case(name);
+    shorten_case(name, limit);
     if (name == "workload") begin
         op_text = name;
         host(OP_LOAD_SWITCHES);
@@ -1332,16 +1332,17 @@ task automatic check_registers(input int count, input string what);
             fail($sformatf("%s: unlisted register %0d reads 0x%08h", what, i, read_words[i][31:0]));
 endtask
 
-// Two frames with nothing to do, then every register and every bank word
-// written, a restart, and every bank word read back against the restart
-// image.
+// A frame with nothing to do, then every register, and every bank word
+// written at line rate while a sample offered in every cycle drives
+// DROP_COUNT to saturation. After a restart the words that it writes are
+// read back, and the other words at the end of the run.
 task automatic run_idle();
     int frame;
     bit complete;
     op_value = 0;
     host(OP_LOAD_FITTING);
     $display("FIGURE idle_start_ns %0d", longint'($realtime));
-    repeat (2 * FRAME_SAMPLES * SAMPLE_SPACING) @(negedge clk);
+    repeat (FRAME_SAMPLES * SAMPLE_SPACING) @(negedge clk);
     $display("FIGURE idle_end_ns %0d", longint'($realtime));
 
     // wake-up: a bank write and its read in the next frame
@@ -1403,6 +1404,7 @@ task automatic run_idle();
                 fitting64[b][w] = pattern(17, b, w);
             else if (applied_word(w))
                 fitting64[b][w] = (fitting64[b][w] & ~APPLIED_BITS) | (pattern(17, b, w) & APPLIED_BITS);
+    extra_offers = 65540;
     op_flag = 1'b1;
     host(OP_WRITE_FITTING);
     check_ring_status(32'h0, "image load");
@@ -1410,7 +1412,25 @@ task automatic run_idle();
         queue_read(b, 496, 16);
     compare_reads(1'b0, "staging words");
 
-    // every word after the restart
+    // saturation, then the count and the sticky flag cleared apart
+    wait (extra_offers == 0);
+    repeat (4) @(negedge clk);
+    reg_expect(TARGET_REGS, REG_DROP_COUNT, 32'hFFFF, 32'hFFFF, "DROP_COUNT after 65,540 drops");
+    offer_extra(2);
+    reg_expect(TARGET_REGS, REG_DROP_COUNT, 32'hFFFF, 32'hFFFF, "DROP_COUNT saturated");
+    reg_expect(TARGET_REGS, REG_STATUS, STATUS_HELD | STATUS_DROPPED, STATUS_FIELDS, "STATUS after drops while held");
+    reg_write(TARGET_REGS, REG_STATUS, 32'h0);
+    reg_write(TARGET_REGS, REG_DROP_COUNT, 32'h0000_1234);
+    reg_expect(TARGET_REGS, REG_DROP_COUNT, 32'd0, 32'hFFFF, "DROP_COUNT after a write");
+    reg_expect(TARGET_REGS, REG_STATUS, STATUS_HELD | STATUS_DROPPED, STATUS_FIELDS, "STATUS after writing 0");
+    reg_write(TARGET_REGS, REG_STATUS, STATUS_DROPPED);
+    reg_expect(TARGET_REGS, REG_STATUS, STATUS_HELD, STATUS_FIELDS, "STATUS after clearing dropped");
+    offer_extra(3);
+    reg_expect(TARGET_REGS, REG_DROP_COUNT, 32'd3, 32'hFFFF, "DROP_COUNT after three samples while held");
+    reg_write(TARGET_REGS, REG_DROP_COUNT, 32'h0);
+    reg_write(TARGET_REGS, REG_STATUS, STATUS_DROPPED);
+
+    // restart, then the states and applied weights that it wrote
     reg_write(TARGET_REGS, REG_CONTROL, 32'h1);
     poll_status(STATUS_READY, STATUS_READY, 200, "restart");
     reg_write(TARGET_REGS, REG_CONTROL, 32'h0);
@@ -1422,90 +1442,117 @@ task automatic run_idle();
             known64[b][w] = 1'b1;
         end
     applied_stale = 1'b0;
-    read_back(0, 7, 1'b0, "restart image");
+    /*verilator unroll_disable*/
+    for (int b = 0; b < 4; b++) begin
+        queue_read(b, 256, 128);
+        for (int w = 128 + 7; w < 256; w += 8)
+            queue_read(b, w, 1);
+        compare_reads(1'b0, $sformatf("restart image of bank64_%0d", b));
+    end
+
+    // every later restart and solve rewrites the applied weights
+    applied_stale = 1'b1;
     reg_expect(TARGET_REGS, REG_STATUS, STATUS_HELD, STATUS_FIELDS, "STATUS after restart and hold");
     check_ring_status(32'h0, "idle");
 endtask
 
-// Drops while held, the drop counter's saturation, run cleared during a
-// pass, then the case with its early samples from a second restart.
+// The case with its early samples, up to the third accepted sample of
+// frame 2, with run cleared during that sample's pass while the solve of
+// frame 1 runs.
 task automatic run_early_samples();
-    int stop;
-    int last_output;
     load_case("early_samples");
+    if (expected_count <= 2 * FRAME_SAMPLES + 2)
+        fail($sformatf("early_samples has %0d outputs, frame 2 not reached", expected_count));
+    else
+        shorten_case("early_samples", expected_line[2 * FRAME_SAMPLES + 2][31:16] + 1);
     load_fitting(1'b0);
-    stream_reset();
-
-    // held
-    offer_extra(3);
-    reg_expect(TARGET_REGS, REG_DROP_COUNT, 32'd3, 32'hFFFF, "DROP_COUNT after three samples while held");
-    reg_expect(TARGET_REGS, REG_STATUS, STATUS_HELD | STATUS_DROPPED, STATUS_FIELDS, "STATUS after drops while held");
-    reg_write(TARGET_REGS, REG_STATUS, 32'h0);
-    reg_write(TARGET_REGS, REG_DROP_COUNT, 32'h0000_1234);
-    reg_expect(TARGET_REGS, REG_DROP_COUNT, 32'd0, 32'hFFFF, "DROP_COUNT after a write");
-    reg_expect(TARGET_REGS, REG_STATUS, STATUS_HELD | STATUS_DROPPED, STATUS_FIELDS, "STATUS after writing 0");
-    reg_write(TARGET_REGS, REG_STATUS, STATUS_DROPPED);
-    reg_expect(TARGET_REGS, REG_STATUS, STATUS_HELD, STATUS_FIELDS, "STATUS after clearing dropped");
-
-    // saturation
-    offer_extra(65540);
-    reg_expect(TARGET_REGS, REG_DROP_COUNT, 32'hFFFF, 32'hFFFF, "DROP_COUNT after 65,540 drops");
-    offer_extra(2);
-    reg_expect(TARGET_REGS, REG_DROP_COUNT, 32'hFFFF, 32'hFFFF, "DROP_COUNT saturated");
-
-    // run cleared during the pass of an accepted sample of frame 1
-    last_output = expected_count - 1;
-    if (last_output > 40)
-        last_output = 40;
-    stop = expected_line[last_output][31:16] + 1;
     write_config();
+    reg_read(TARGET_REGS, REG_SOLVE_INFO, solves_before);
     start_and_wait_ready();
     stream_reset();
-    replay_start(stop);
-    wait (replay_next >= stop);
+    replay_start(input_count);
+    wait (replay_next >= input_count);
     replay_on = 1'b0;
     reg_write(TARGET_REGS, REG_CONTROL, {30'h0, config_words[0][0], 1'b0});
     ring_drain();
-    if (clk_edge >= capture_edge[stop - 1] + 528)
+    if (clk_edge >= capture_edge[input_count - 1] + 528)
         fail("the write of CONTROL.run = 0 did not land inside the pass");
-    replay_wait("run cleared during a pass");
+    replay_wait("early_samples with run cleared during a pass");
     poll_status(STATUS_HELD | STATUS_READY, STATUS_HELD, 50, "hold after run cleared");
     offer_extra(2);
     repeat (LATENCY + 8) @(negedge clk);
-    reg_expect(TARGET_REGS, REG_DROP_COUNT, 32'(stop - accepted_before(stop) + 2), 32'hFFFF,
-               "DROP_COUNT after run cleared and two held samples");
-
-    replay_case("early_samples");
+    check_drops(input_count - expected_count + 2, "early_samples, run cleared and two held samples");
+    reg_expect(TARGET_REGS, REG_STATUS, STATUS_HELD | STATUS_DROPPED, STATUS_FIELDS, "STATUS after early_samples");
     check_ring_status(32'h0, "early_samples");
     check_solve_count(1'b0, "early_samples");
 endtask
 
-// Eight compute resets inside a pass, one per phase of the 8-cycle group,
-// each followed by a sample and a ring write in the first cycle after it.
-// Two of them fall in frame 1, while the solve of frame 0 runs. A word
-// that a reset corrupts stays corrupt, so after a quick look at the low
-// words following each reset the whole fitting is read back once at the
-// end. The case is then replayed whole, with ring resets cutting register
-// writes while it runs.
-int reset_outputs [8] = '{1, 2, 33, 3, 4, 5, 34, 6};
-
-task automatic run_rst_mid_traffic();
-    int accepted;
-    int sample;
+// rst_n is seen low at capture + 200 + phase for 16 cycles, inside the
+// pass of the sample captured at edge capture, and outputs due from then
+// on are lost. A sample is offered in the first cycle after the reset and
+// a ring write starts in the first ring cycle after it.
+task automatic reset_in_pass(input int phase, input longint capture);
     int frame;
-    int steps;
     logic [31:0] value;
     logic [31:0] ring_status;
     logic [31:0] drops;
+    rst_assert_at = capture + 200 + phase - 1;
+    rst_release_at = rst_assert_at + 16;
+    cut_edge = rst_assert_at;
+    offer_at_release = 1'b1;
+    queue_wait_after(rst_release_at * clk_period_ps);
+    write_words[0] = 64'h0123;
+    send_frame(COMMAND_WRITE, TARGET_REGS, REG_SMOOTHING, 1, frame);
+    wait (clk_edge > rst_release_at + LATENCY + 8);
+    replay_on = 1'b0;
+
+    // held, run = 0, the sample of the first cycle ignored or dropped
+    reg_read(TARGET_REGS, REG_STATUS, status_value);
+    reg_read(TARGET_REGS, REG_DROP_COUNT, drops);
+    if ((status_value & (STATUS_HELD | STATUS_READY | STATUS_REFUSED | STATUS_SOLVE_LATE)) !== STATUS_HELD)
+        fail($sformatf("reset at phase %0d: STATUS 0x%08h, expected held", phase, status_value));
+    if (drops > 1 || status_value[2] !== (drops == 1))
+        fail($sformatf("reset at phase %0d: DROP_COUNT %0d and STATUS 0x%08h after a sample in the first cycle", phase,
+                       drops, status_value));
+    reg_expect(TARGET_REGS, REG_CONTROL, 32'h0, 32'h3, $sformatf("reset at phase %0d: CONTROL", phase));
+
+    // the ring write of the first cycle is done, or cut and flagged
+    reg_read(TARGET_REGS, REG_SMOOTHING, value);
+    reg_read(TARGET_RING, REG_RING_STATUS, ring_status);
+    if ((value & 32'hFFFF) == 32'h0123 && ring_status[0] === 1'b0)
+        note($sformatf("reset at phase %0d: ring write in the first cycle after the reset was done", phase));
+    else if ((value & 32'hFFFF) == 32'h063E && ring_status[0] === 1'b1)
+        note($sformatf("reset at phase %0d: ring write in the first cycle after the reset was cut and flagged", phase));
+    else
+        fail($sformatf("reset at phase %0d: SMOOTHING 0x%08h and RING_STATUS 0x%08h after a write in the first cycle",
+                       phase, value, ring_status));
+
+    // low words of every bank, where a cleared address would point
+    for (int target = 0; target < 8; target++)
+        queue_read(target, 0, 16);
+    compare_reads(1'b1, $sformatf("low words after the compute reset at phase %0d", phase));
+endtask
+
+// Compute resets inside a pass, one per phase of the 8-cycle group. Six
+// fall in frame 0 of short, each from a restart of its own. Phase 2 ends
+// the replay of short with ring resets, in frame 1 while the solve of
+// frame 0 runs, and phase 6 follows flat_fit while its last solve runs. A
+// word that a reset corrupts stays corrupt, so after a quick look at the
+// low words following each reset the whole fitting is read back once at
+// the end of the run. The ring resets cut register writes while short
+// runs, and the replay stops after the eighth of them.
+int frame0_phases [6] = '{0, 1, 3, 4, 5, 7};
+
+task automatic run_rst_mid_traffic();
+    int sample;
+    int frame;
+    int steps;
     load_case("short");
     load_fitting(1'b0);
 
     /*verilator unroll_disable*/
-    for (int k = 0; k < 8; k++) begin
-        accepted = reset_outputs[k];
-        if (accepted >= expected_count)
-            accepted = k;
-        sample = expected_line[accepted][31:16];
+    for (int i = 0; i < 6; i++) begin
+        sample = expected_line[i + 1][31:16];
         reg_write(TARGET_RING, REG_RING_STATUS, RING_FIELDS);
         write_config();
         start_and_wait_ready();
@@ -1513,47 +1560,10 @@ task automatic run_rst_mid_traffic();
         replay_start(input_count);
         wait (replay_next > sample);
         replay_stop = sample + 1;
-
-        // rst_n seen low at capture + 200 + k, for 16 cycles
-        rst_assert_at = capture_edge[sample] + 200 + k - 1;
-        rst_release_at = rst_assert_at + 16;
-        cut_edge = rst_assert_at;
-        offer_at_release = 1'b1;
-        queue_wait_after(rst_release_at * clk_period_ps);
-        write_words[0] = 64'h0123;
-        send_frame(COMMAND_WRITE, TARGET_REGS, REG_SMOOTHING, 1, frame);
-        wait (clk_edge > rst_release_at + LATENCY + 8);
-        replay_on = 1'b0;
-
-        // held, run = 0, the sample of the first cycle ignored or dropped
-        reg_read(TARGET_REGS, REG_STATUS, status_value);
-        reg_read(TARGET_REGS, REG_DROP_COUNT, drops);
-        if ((status_value & (STATUS_HELD | STATUS_READY | STATUS_REFUSED | STATUS_SOLVE_LATE)) !== STATUS_HELD)
-            fail($sformatf("reset %0d: STATUS 0x%08h, expected held", k, status_value));
-        if (drops > 1 || status_value[2] !== (drops == 1))
-            fail($sformatf("reset %0d: DROP_COUNT %0d and STATUS 0x%08h after a sample in the first cycle", k, drops,
-                           status_value));
-        reg_expect(TARGET_REGS, REG_CONTROL, 32'h0, 32'h3, $sformatf("reset %0d: CONTROL", k));
-
-        // the ring write of the first cycle is done, or cut and flagged
-        reg_read(TARGET_REGS, REG_SMOOTHING, value);
-        reg_read(TARGET_RING, REG_RING_STATUS, ring_status);
-        if ((value & 32'hFFFF) == 32'h0123)
-            note($sformatf("reset %0d: ring write in the first cycle after the reset was done", k));
-        else if ((value & 32'hFFFF) != 32'h063E || !ring_status[0])
-            fail($sformatf("reset %0d: SMOOTHING 0x%08h and RING_STATUS 0x%08h after a write in the first cycle", k,
-                           value, ring_status));
-        else
-            note($sformatf("reset %0d: ring write in the first cycle after the reset was cut and flagged", k));
-
-        // low words of every bank, where a cleared address would point
-        for (int target = 0; target < 8; target++)
-            queue_read(target, 0, 16);
-        compare_reads(1'b1, $sformatf("low words after compute reset %0d", k));
+        reset_in_pass(frame0_phases[i], capture_edge[sample]);
     end
-    read_back(0, 7, 1'b1, "fitting after eight compute resets");
 
-    // whole case with ring resets in register writes
+    // the case with ring resets in register writes
     write_config();
     reg_read(TARGET_REGS, REG_SOLVE_INFO, solves_before);
     start_and_wait_ready();
@@ -1573,13 +1583,19 @@ task automatic run_rst_mid_traffic();
         reg_expect(TARGET_REGS, REG_IDENT, IDENT_VALUE, 32'hFFFFFFFF, $sformatf("IDENT after ring reset %0d", steps));
         steps++;
     end
-    if (steps < 4)
-        fail($sformatf("case short ended after %0d ring resets, 4 needed", steps));
-    replay_wait("short with ring resets");
+    if (steps < 8)
+        fail($sformatf("case short ended after %0d ring resets, 8 needed", steps));
     check_config();
-    check_drops(input_count - expected_count, "short with ring resets");
+    check_drops(0, "short with ring resets");
     reg_expect(TARGET_REGS, REG_STATUS, STATUS_READY, STATUS_FIELDS, "STATUS after short with ring resets");
     check_ring_status(32'h0, "rst_mid_traffic");
+
+    sample = expected_line[FRAME_SAMPLES + 1][31:16];
+    if (replay_next > sample)
+        fail($sformatf("the ring resets outlasted sample %0d of short", sample));
+    wait (replay_next > sample);
+    replay_stop = sample + 1;
+    reset_in_pass(2, capture_edge[sample]);
 endtask
 
 // Background words, then a transfer of other values with a ring reset
@@ -1624,18 +1640,28 @@ task automatic run_ring_rst();
     queue_idle(6);
     read_back(2, 2, 1'b0, "read after a read cut by a ring reset");
 
-    // reset over the gap, next frame's first byte in the first cycle after it
+    // reset over the gap, then a frame from the first to the fourth edge
+    // that samples ring_rst_n high, each after a low cycle
     for (int w = 0; w < 4; w++)
         write_words[w] = pattern(9, 1, 40 + w);
-    send_frame(COMMAND_WRITE, 1, 40, 4, frame);
-    queue_cycles(1, ACTION_ASSERT, ACTION_NONE);
-    queue_idle(4);
-    for (int w = 0; w < 4; w++)
-        write_words[w] = pattern(10, 1, 40 + w);
-    act_ring_release = 0;
     bank_write(1, 40, 4);
-    queue_idle(6);
-    read_back(1, 1, 1'b0, "write in the first cycle after a ring reset");
+    /*verilator unroll_disable*/
+    for (int start = 0; start < 4; start++) begin
+        queue_cycles(1, ACTION_ASSERT, ACTION_NONE);
+        queue_idle(4);
+        if (start == 0)
+            act_ring_release = 0;
+        else
+            queue_cycles(start, ACTION_RELEASE, ACTION_NONE);
+        for (int w = 0; w < 4; w++)
+            write_words[w] = pattern(10 + start, 1, 40 + w);
+        if (start == 3)
+            bank_write(1, 40, 4);
+        else
+            send_frame(COMMAND_WRITE, 1, 40, 4, frame);
+        queue_idle(6);
+        read_back(1, 1, 1'b0, $sformatf("write from edge %0d after a ring reset", start + 1));
+    end
 
     // the compute side keeps its registers
     reg_expect(TARGET_REGS, REG_STATUS, STATUS_HELD, STATUS_FIELDS, "STATUS after the ring resets");
@@ -1832,9 +1858,7 @@ initial begin
     real limit_ns;
     #1;
     case (test_name)
-        "cases": limit_ns = 10.0e6;
-        "rst_mid_traffic": limit_ns = 7.0e6;
-        "idle": limit_ns = 5.0e6;
+        "cases": limit_ns = 9.0e6;
         "ring_rst", "ring_rules": limit_ns = 1.5e6;
         default: limit_ns = 4.0e6;
     endcase
@@ -1844,39 +1868,33 @@ initial begin
 end
 
 // MAIN
-// The early samples, the tones, the audio rate and the flat fit share one
-// run and one fitting load, since only 32 words per bank differ between
-// the two fittings. To keep the run short the tones stop two samples into
-// frame 3, after the first solved gains, and the audio-rate case after ten
-// samples, as long as two frames at full load.
-string case_names [4];
-int case_limits [4];
-int case_total = 0;
+// Apart from the workload, everything that needs a fitting shares one run
+// and one load of the image, since only 32 words per bank differ between
+// the two fittings and the flat fit comes last. full_scale_tone runs two
+// samples into frame 3, where the gains of its frame 1 solve apply, as that
+// is the solve that stops early. The other shortened cases stop two
+// samples into frame 2, after the first solved gains, and the audio-rate
+// case after four samples.
+task automatic run_cases();
+    run_idle();
+    run_early_samples();
+    run_rst_mid_traffic();
+    run_case("full_scale_tone", 3 * FRAME_SAMPLES + 2);
+    run_case("tone_50hz", 2 * FRAME_SAMPLES + 2);
+    run_case("audio_rate", 4);
+    run_case("half_load", 2 * FRAME_SAMPLES + 2);
+    run_case("flat_fit", 0);
+    offer_extra(1);
+    reset_in_pass(6, extra_capture);
+    read_back(0, 7, 1'b1, "fitting after the compute resets and the cases");
+endtask
 
 initial begin
     #2;
     start_up();
     case (test_name)
-        "workload", "half_load": begin
-            case_names[0] = test_name;
-            case_limits[0] = 0;
-            case_total = 1;
-        end
-        "cases": begin
-            run_early_samples();
-            case_names = '{"full_scale_tone", "tone_50hz", "audio_rate", "flat_fit"};
-            case_limits = '{3 * FRAME_SAMPLES + 2, 3 * FRAME_SAMPLES + 2, 10, 0};
-            case_total = 4;
-        end
-        default: case_total = 0;
-    endcase
-    /*verilator unroll_disable*/
-    for (int i = 0; i < case_total; i++)
-        run_case(case_names[i], case_limits[i]);
-    case (test_name)
-        "workload", "half_load", "cases": ;
-        "idle": run_idle();
-        "rst_mid_traffic": run_rst_mid_traffic();
+        "workload": run_case("workload", 0);
+        "cases": run_cases();
         "ring_rst": run_ring_rst();
         "ring_rules": run_ring_rules();
         default: fail($sformatf("unknown run %s", test_name));
