@@ -123,7 +123,7 @@ The block accepts bytes at line rate, one per ``ring_clk`` cycle. A full
 image is 16,384 bytes for the four ``bank64`` and 8,192 bytes for the four
 ``bank32``. Written as 16 frames of 256 words, each with a five-byte header
 and one idle cycle, it takes 24,576 + 16 x 6 = 24,672 ring cycles, which is
-0.99 ms at 25 MHz. State and reserved words need not be loaded, since a restart
+0.99 ms at 25 MHz. State words and words 496 to 511 need not be loaded, since a restart
 clears them.
 
 Resources shared by requests

@@ -183,8 +183,10 @@ For frame f, with ``E[i]`` the energy accumulators of the 64 bands:
        ash  = n + 8
 
    The solver keeps them in its band registers at the end of the solve,
-   during frame f+1, and writes them into section 7's coefficient word 1
-   between the last pass of frame f+1 and the first pass of frame f+2.
+   during frame f+1, writes a copy into words 496 to 511 for the fitting
+   software to read back, and writes them into section 7's coefficient
+   word 1 between the last pass of frame f+1 and the first pass of frame
+   f+2.
 
 With ``gs`` = 0, ``mant`` is 32,768 and ``ash`` is 8, so a weight ``w0`` of
 32,767 passes the channel at unit gain within 2^-14. The applied weights
@@ -303,11 +305,11 @@ Demand and supply for an eight-iteration solve at full load (one frame,
 =========================== ============================ ================== =========
 resource                    demand per solve             supply per frame   margin
 =========================== ============================ ================== =========
-each ``bank64``             16 log2 (snapshot) + 28        32 x 64 = 2,048    83%
+each ``bank64``             16 log2 (snapshot) + 28        32 x 64 = 2,048    82%
                             targets + 8 x 32 (exp2,
                             log2) + 16 exp2 + 16 weights
-                            + 16 copy writes = 348
-                            cycles
+                            + 16 read-back writes + 16
+                            copy writes = 364 cycles
 each ``bank32``             8 x 256 = 2,048 reads        18,368 cycles      89%
 each lane's multiplier      8 x 128 = 1,024 products     32 x 214 = 6,848   85%
 broadcast bus               8 x 64 = 512 words           18,368 cycles      97%
@@ -368,11 +370,13 @@ word          content
               Q1.15, other bits zero
 492-495       initial gains: band i in word ``492 + i/4``, bits ``16*(i%4)``
               up, signed Q4.11
-496-511       reserved, written with zeros by a restart
+496-511       applied weights of the last finished solve, for read-back:
+              ``496 + i`` holds ``ash``, ``a0``, ``a1`` of band i in the bit
+              positions of coefficient word 1. A restart writes zeros.
 ============= ==============================================================
 
 The write into section 7 is masked to bits [63:32] and [23:20]. The
-applied-weight fields of section 7, the state words and the reserved words
+applied-weight fields of section 7, the state words and words 496 to 511
 need not be loaded, since a restart writes them.
 
 ``bank32`` b (``RM_IHPSG13_1P_512x32_c2_bm_bist``) holds the spreading

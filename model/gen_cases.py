@@ -59,6 +59,11 @@ def shaped_noise(count, seed, dbfs):
     return quantise(peak_level(shaped[256:], dbfs))
 
 
+def white_noise(count, seed, amplitude):
+    rng = np.random.default_rng(seed)
+    return [int(v) for v in rng.integers(-amplitude, amplitude, count, endpoint=True)]
+
+
 def tone(count, frequency, amplitude, phase=0.0):
     t = np.arange(count) / SAMPLE_RATE
     return quantise(amplitude * np.sin(2.0 * np.pi * frequency * t + phase))
@@ -106,6 +111,9 @@ def define_runs(fittings):
         ("tone_50hz", "loss", {}, regular(tone(6 * frames, 48.7, FULL_SCALE * 10.0 ** (-10.0 / 20.0)), MIN_INTERVAL)),
         ("early_samples", "loss", {}, list(zip(early_gaps(len(early)), early))),
         ("short", "loss", {}, regular(speech_like(2 * frames, 160.0, 14, -20.0), MIN_INTERVAL)),
+        # Broadband noise from the first sample, so the first solve sees the
+        # narrow low bands still without energy and the rest already loud.
+        ("noise_600", "loss", {}, regular(white_noise(3 * frames, 15, 12000), 600)),
     ]
 
 

@@ -89,10 +89,6 @@ module wdrc_solver (
     localparam [1:0] CAST_RUN = 2'd1;
     localparam [1:0] CAST_TAIL = 2'd2;
 
-    // A write-back sweep reads 64 bands and flushes 8 steps, so every ring moves on by two places.
-    localparam [6:0] SWEEP_WRITE_STEPS = 7'd72;
-    localparam [6:0] SWEEP_CAST_STEPS = 7'd67;
-
     genvar g;
     integer n;
 
@@ -110,11 +106,20 @@ module wdrc_solver (
     reg  [7:0]  block_next;
     reg  [20:0] error_peak;
 
-    reg  [6:0]  step;
-    reg         half;
-    reg  [3:0]  stage_valid;
-    reg  [7:0]  stage_ring;
-    reg  [11:0] stage_band;
+    reg         op_write;
+    reg         op_update;
+    reg         op_target;
+    reg         op_smooth;
+    reg         op_weight;
+    reg         op_copy;
+    reg  [1:0]  head_ring;
+    reg  [2:0]  micro;
+    reg  [6:0]  band_count;
+    reg  [6:0]  cast_count;
+    reg         cast_valid_1;
+    reg         cast_valid_2;
+    reg  [5:0]  cast_band_1;
+    reg  [5:0]  cast_band_2;
 
     reg  [3:0]  read_group;
     reg  [2:0]  settle;
@@ -163,29 +168,26 @@ module wdrc_solver (
     reg  [1:0]   start_mode;
     reg  [2:0]   start_kind;
 
-    // position 15 of the four rings side by side
-    wire [63:0]  level_p15;
-    wire [63:0]  gain_p15;
-    wire [63:0]  smoothed_p15;
-    wire [63:0]  target_p15;
-    wire [63:0]  scratch_p15;
+    // ring heads side by side
+    wire [63:0]  level_head;
+    wire [63:0]  gain_head;
+    wire [63:0]  smoothed_head;
+    wire [63:0]  target_head;
+    wire [63:0]  scratch_head;
 
     // CLOCK GATES
     wire solver_awake = restart | frame_end | cancel | (phase != PHASE_IDLE) | frame_request | (~all_quiet)
                       | restart_done | solve_done | solve_late | solver_busy | energy_clear | spread_clear
                       | class_valid | bcast_valid;
     wire clk_solver;
-    wire clk_stage;
-    wire clk_product_a;
-    wire clk_product_b;
-    wire step_advance;
+    wire clk_compute;
+    wire clk_cast;
     wire write_run;
-    wire write_step;
+    wire cast_advance;
 
     wdrc_clock_gate u_gate_solver (.clk(clk), .enable(solver_awake), .scan_en(scan_en), .gated_clk(clk_solver));
-    wdrc_clock_gate u_gate_stage (.clk(clk_solver), .enable(step_advance), .scan_en(scan_en), .gated_clk(clk_stage));
-    wdrc_clock_gate u_gate_product_a (.clk(clk_solver), .enable(write_run & ~half), .scan_en(scan_en), .gated_clk(clk_product_a));
-    wdrc_clock_gate u_gate_product_b (.clk(clk_solver), .enable(write_step), .scan_en(scan_en), .gated_clk(clk_product_b));
+    wdrc_clock_gate u_gate_compute (.clk(clk_solver), .enable(write_run), .scan_en(scan_en), .gated_clk(clk_compute));
+    wdrc_clock_gate u_gate_cast (.clk(clk_solver), .enable(cast_advance), .scan_en(scan_en), .gated_clk(clk_cast));
 
     // LANE STATUS INPUTS
     always @(posedge clk_solver or negedge core_rst_n) begin
@@ -198,179 +200,201 @@ module wdrc_solver (
         end
     end
 
-    // COMPUTE PIPELINE CONTROL
-    // A write-back sweep takes two cycles a step, the first for the M1 product of
-    // one band and the second for the M2 product of the band before it. The band read
-    // at step t stays at position 15 up to step t+4 and is written back into position
-    // 14 as its ring turns at step t+4.
-    wire [1:0] ring_1 = stage_ring[1:0];
-    wire [1:0] ring_2 = stage_ring[3:2];
-    wire [1:0] ring_3 = stage_ring[5:4];
-    wire [1:0] ring_4 = stage_ring[7:6];
-    wire [3:0] band_1 = stage_band[3:0];
-    wire [3:0] band_3 = stage_band[11:8];
-
-    wire cast_run = (phase == PHASE_BROADCAST) && phase_go && (cast_state == CAST_RUN);
-    wire cast_send_ok = (cast_gap >= 3'd5) && (&ready_q);
-    wire cast_advance = cast_run && (step < SWEEP_CAST_STEPS) && !(stage_valid[2] && !cast_send_ok);
-    assign write_run = write_phase && phase_go && (step < SWEEP_WRITE_STEPS);
-    assign write_step = write_run && half;
-    assign step_advance = write_step | cast_advance;
-    wire read_step = step_advance && (step < 7'd64);
-    wire rotate_step = read_step || write_step;
-    wire [3:0] compute_rotate = rotate_step ? (4'd1 << step[1:0]) : 4'd0;
-    wire cast_emit = cast_advance && stage_valid[2];
-
+    // OPERATION FLAGS
+    // Registered copies of the phase decode keep it off the datapath. A sweep starts at
+    // least one cycle after its phase, so the flags are settled by then.
     always @(posedge clk_solver or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            step <= 7'd0;
-            half <= 1'b0;
-            stage_valid <= 4'd0;
-            stage_ring <= 8'd0;
-            stage_band <= 12'd0;
-        end else if (!phase_go || !(write_phase || phase == PHASE_BROADCAST)) begin
-            step <= 7'd0;
-            half <= 1'b0;
-            stage_valid <= 4'd0;
+            op_write <= 1'b0;
+            op_update <= 1'b0;
+            op_target <= 1'b0;
+            op_smooth <= 1'b0;
+            op_weight <= 1'b0;
+            op_copy <= 1'b0;
         end else begin
-            half <= write_run & ~half;
-            if (step_advance) begin
-                step <= step + 7'd1;
-                stage_valid <= {stage_valid[2:0], read_step};
-                stage_ring <= {stage_ring[5:0], step[1:0]};
-                stage_band <= {stage_band[7:0], state_count[4*step[1:0] +: 4]};
-            end
+            op_write <= write_phase;
+            op_update <= (phase == PHASE_UPDATE);
+            op_target <= (phase == PHASE_TARGET);
+            op_smooth <= (phase == PHASE_SMOOTH);
+            op_weight <= (phase == PHASE_WEIGHT);
+            op_copy <= (phase == PHASE_GAIN_COPY);
         end
     end
 
-    // POSITION 15 SELECTS
-    wire [15:0] level_1 = level_p15[16*ring_1 +: 16];
-    wire [15:0] gain_1 = gain_p15[16*ring_1 +: 16];
-    wire [15:0] smoothed_1 = smoothed_p15[16*ring_1 +: 16];
-    wire [15:0] target_1 = target_p15[16*ring_1 +: 16];
-    wire [15:0] scratch_1 = scratch_p15[16*ring_1 +: 16];
-    wire [15:0] level_2 = level_p15[16*ring_2 +: 16];
-    wire [15:0] smoothed_2 = smoothed_p15[16*ring_2 +: 16];
-    wire [15:0] target_2 = target_p15[16*ring_2 +: 16];
-    wire [15:0] scratch_2 = scratch_p15[16*ring_2 +: 16];
-    wire [15:0] level_4 = level_p15[16*ring_4 +: 16];
-    wire [15:0] gain_4 = gain_p15[16*ring_4 +: 16];
-    wire [15:0] scratch_4 = scratch_p15[16*ring_4 +: 16];
+    // SWEEP CONTROL
+    // A write-back sweep works on the head band of one ring for eight cycles, then turns
+    // that ring with the results entering position 15, ring after ring. The broadcast
+    // reads one band a cycle from the rings in turn.
+    wire [1:0] sweep_ring = band_count[5:4];
+    wire       cast_run = (phase == PHASE_BROADCAST) && phase_go && (cast_state == CAST_RUN);
+    wire       cast_send_ok = (cast_gap >= 3'd5) && (&ready_q);
+    wire       cast_busy = (cast_count < 7'd64) || cast_valid_1 || cast_valid_2;
+    assign write_run = write_phase && phase_go && (band_count < 7'd64);
+    assign cast_advance = cast_run && cast_busy && !(cast_valid_2 && !cast_send_ok);
+    wire       long_band = op_update;
+    wire [2:0] last_micro = long_band ? 3'd7 : 3'd4;
+    wire       band_end = write_run && (micro == last_micro);
+    wire       cast_read = cast_advance && (cast_count < 7'd64);
+    wire       cast_emit = cast_advance && cast_valid_2;
+    wire [6:0] band_count_next = band_end ? (band_count + 7'd1) : band_count;
+    wire [6:0] cast_count_next = cast_read ? (cast_count + 7'd1) : cast_count;
+    wire [3:0] compute_rotate = band_end ? (4'd1 << sweep_ring) : (cast_read ? (4'd1 << cast_count[1:0]) : 4'd0);
 
-    // STAGE 2: first operands, excitation shift
-    reg  [16:0] operand_a;
-    reg  [20:0] operand_b;
-    reg  [15:0] cast_mantissa;
-    reg  [4:0]  cast_shift;
+    // The ring whose head feeds the datapath is registered a cycle ahead, since it
+    // selects some eighty multiplexers.
+    always @(posedge clk_solver or negedge core_rst_n) begin
+        if (!core_rst_n)
+            head_ring <= 2'd0;
+        else if (!phase_go)
+            head_ring <= 2'd0;
+        else if (op_write)
+            head_ring <= band_count_next[5:4];
+        else
+            head_ring <= cast_count_next[1:0];
+    end
 
-    wire [17:0] gained_1 = {2'b00, level_1} + {{2{gain_1[15]}}, gain_1};
-    wire [8:0]  shift_full_1 = {block_exponent[7], block_exponent} - {gained_1[17], gained_1[17:10]};
-    wire [7:0]  loudness_offset = block_exponent - 8'd37;
-    wire [17:0] loudness_1 = {2'b00, scratch_1} + {loudness_offset, 10'd0};
-    wire        in_table_1 = (level_1 >= 16'd16384) && (level_1 < 16'd40960);
-    wire [16:0] gain_step_1 = {gain_1[15], gain_1} - {smoothed_1[15], smoothed_1};
-    wire [16:0] point_step_1 = {scratch_1[15], scratch_1} - {target_1[15], target_1};
-    reg  [16:0] operand_a_next;
-    reg  [20:0] operand_b_next;
+    always @(posedge clk_solver or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            micro <= 3'd0;
+            band_count <= 7'd0;
+            cast_count <= 7'd0;
+            cast_valid_1 <= 1'b0;
+            cast_valid_2 <= 1'b0;
+        end else if (!phase_go || !(write_phase || (phase == PHASE_BROADCAST))) begin
+            micro <= 3'd0;
+            band_count <= 7'd0;
+            cast_count <= 7'd0;
+            cast_valid_1 <= 1'b0;
+            cast_valid_2 <= 1'b0;
+        end else begin
+            if (band_end)
+                micro <= 3'd0;
+            else if (write_run)
+                micro <= micro + 3'd1;
+            band_count <= band_count_next;
+            if (cast_advance) begin
+                cast_valid_1 <= cast_read;
+                cast_valid_2 <= cast_valid_1;
+            end
+            cast_count <= cast_count_next;
+        end
+    end
+
+    // HEAD SELECT
+    wire [15:0] level_h = level_head[16*head_ring +: 16];
+    wire [15:0] gain_h = gain_head[16*head_ring +: 16];
+    wire [15:0] smoothed_h = smoothed_head[16*head_ring +: 16];
+    wire [15:0] target_h = target_head[16*head_ring +: 16];
+    wire [15:0] scratch_h = scratch_head[16*head_ring +: 16];
+    wire [3:0]  band_h = state_count[4*head_ring +: 4];
+    wire [5:0]  band_index = {head_ring, band_h[0], band_h[3:1]};
+
+    // BAND DATAPATH
+    // Cycle 0 loads the first operands, cycles 1 and 2 form the product from two half
+    // products, cycle 3 takes the error and the first results, cycles 4 and 5 form the
+    // second product, cycle 6 updates the gain and cycle 7 the exponent index. The other
+    // sweeps end after cycle 4, the weights with their second product started in cycle 1.
+    reg  [16:0] multiplier_a;
+    reg  [20:0] multiplier_b;
+    reg  [27:0] product_low;
+    reg  [26:0] product_high;
+    reg  [37:0] product;
+    reg  [15:0] result_first;
+    reg  [15:0] result_second;
+
+    wire [17:0] loudness_h = {2'b00, scratch_h} + {block_exponent - 8'd37, 10'd0};
+    wire        in_table_h = (level_h >= 16'd16384) && (level_h < 16'd40960);
+    wire [16:0] gain_step_h = {gain_h[15], gain_h} - {smoothed_h[15], smoothed_h};
+    wire [16:0] point_step_h = {scratch_h[15], scratch_h} - {target_h[15], target_h};
+    wire [20:0] error_h = {{5{target_h[15]}}, target_h} - product[34:14];
+    reg  [16:0] first_a;
+    reg  [20:0] first_b;
+    reg  [15:0] first_result;
 
     always @* begin
-        case (phase)
-            PHASE_UPDATE: begin
-                operand_a_next = {1'b0, loudness};
-                operand_b_next = {{3{loudness_1[17]}}, loudness_1};
+        if (op_update) begin
+            first_a = {1'b0, loudness};
+            first_b = {{3{loudness_h[17]}}, loudness_h};
+        end else if (op_target) begin
+            first_a = {5'd0, in_table_h ? level_h[11:0] : 12'd0};
+            first_b = {{4{point_step_h[16]}}, point_step_h};
+        end else if (op_smooth) begin
+            first_a = {1'b0, smoothing};
+            first_b = {{4{gain_step_h[16]}}, gain_step_h};
+        end else begin
+            first_a = {1'b0, scratch_h};
+            first_b = {{5{target_h[15]}}, target_h};
+        end
+        if (op_target)
+            first_result = target_h + product[27:12];
+        else if (op_smooth)
+            first_result = smoothed_h + product[30:15];
+        else if (op_weight)
+            first_result = product[31:16];
+        else
+            first_result = scratch_h;
+    end
+
+    wire [23:0] gain_sum = {{8{gain_h[15]}}, gain_h} + {product[37], product[37:15]};
+    wire        gain_high = !gain_sum[23] && (gain_sum[22:14] != 9'd0);
+    wire        gain_low = gain_sum[23] && (gain_sum[22:14] != 9'h1FF);
+    wire [15:0] gain_clamped = gain_high ? 16'h3FFF : (gain_low ? 16'hC000 : gain_sum[15:0]);
+
+    always @(posedge clk_compute) begin
+        case (micro)
+            3'd0: begin
+                multiplier_a <= first_a;
+                multiplier_b <= first_b;
             end
-            PHASE_TARGET: begin
-                operand_a_next = {5'd0, in_table_1 ? level_1[11:0] : 12'd0};
-                operand_b_next = {{4{point_step_1[16]}}, point_step_1};
+            3'd1: begin
+                multiplier_a <= {1'b0, scratch_h};
+                multiplier_b <= {{5{level_h[15]}}, level_h};
             end
-            PHASE_SMOOTH: begin
-                operand_a_next = {1'b0, smoothing};
-                operand_b_next = {{4{gain_step_1[16]}}, gain_step_1};
+            3'd3: begin
+                multiplier_a <= {1'b0, solver_step};
+                multiplier_b <= error_h;
+                result_first <= first_result;
             end
             default: begin
-                operand_a_next = {1'b0, scratch_1};
-                operand_b_next = {{5{target_1[15]}}, target_1};
             end
         endcase
+        if (micro == last_micro - 3'd1) begin
+            if (op_update)
+                result_second <= gain_clamped;
+            else if (op_copy)
+                result_second <= scratch_h;
+            else
+                result_second <= gain_h;
+        end
+        product_low <= $signed(multiplier_a) * $signed({1'b0, multiplier_b[10:0]});
+        product_high <= $signed(multiplier_a) * $signed(multiplier_b[20:11]);
+        product <= {{10{product_low[27]}}, product_low} + {product_high, 11'd0};
     end
 
-    always @(posedge clk_stage) begin
-        operand_a <= operand_a_next;
-        operand_b <= operand_b_next;
-        cast_mantissa <= scratch_1;
-        cast_shift <= (shift_full_1 > 9'd22) ? 5'd23 : shift_full_1[4:0];
-    end
-
-    // SHARED MULTIPLIER
-    reg  [16:0] operand_c;
-    reg  [20:0] operand_d;
-    wire [16:0] multiplier_a = half ? operand_c : operand_a;
-    wire [20:0] multiplier_b = half ? operand_d : operand_b;
-    wire [37:0] product = $signed(multiplier_a) * $signed(multiplier_b);
-    reg  [37:0] product_a;
-    reg  [37:0] product_b;
-
-    always @(posedge clk_product_a) begin
-        product_a <= product;
-    end
-
-    always @(posedge clk_product_b) begin
-        product_b <= product;
-    end
-
-    // STAGE 3: error, target, smoothed gain, first weight and excitation
-    reg  [15:0] position_value;
-    reg  [15:0] position_value_4;
-    reg  [22:0] cast_excitation;
-    wire [20:0] error_2 = {{5{target_2[15]}}, target_2} - product_a[34:14];
-    reg  [15:0] position_next;
-
-    always @* begin
-        case (phase)
-            PHASE_TARGET: position_next = target_2 + product_a[27:12];
-            PHASE_SMOOTH: position_next = smoothed_2 + product_a[30:15];
-            PHASE_WEIGHT: position_next = product_a[31:16];
-            default: position_next = scratch_2;
-        endcase
-    end
-
-    always @(posedge clk_stage) begin
-        position_value <= position_next;
-        position_value_4 <= position_value;
-        operand_c <= (phase == PHASE_UPDATE) ? {1'b0, solver_step} : {1'b0, scratch_2};
-        operand_d <= (phase == PHASE_UPDATE) ? error_2 : {{5{level_2[15]}}, level_2};
-        cast_excitation <= {cast_mantissa, 7'd0} >> cast_shift;
-    end
-
-    // STAGE 4: gain update, exponent index and block exponent, written back
-    wire [23:0] gain_sum_4 = {{8{gain_4[15]}}, gain_4} + {product_b[37], product_b[37:15]};
-    wire        gain_high_4 = !gain_sum_4[23] && (gain_sum_4[22:14] != 9'd0);
-    wire        gain_low_4 = gain_sum_4[23] && (gain_sum_4[22:14] != 9'h1FF);
-    wire [15:0] gain_clamped_4 = gain_high_4 ? 16'h3FFF : (gain_low_4 ? 16'hC000 : gain_sum_4[15:0]);
-    wire [15:0] gain_back = (phase == PHASE_UPDATE) ? gain_clamped_4 : ((phase == PHASE_GAIN_COPY) ? scratch_4 : gain_4);
-    wire [17:0] gained_4 = {2'b00, level_4} + {{2{gain_back[15]}}, gain_back};
-    wire        index_phase = (phase == PHASE_UPDATE) || (phase == PHASE_TARGET);
+    // cycle 7: gained level, exponent index, block exponent and the values written back
+    wire [17:0] gained = {2'b00, level_h} + {{2{result_second[15]}}, result_second};
+    wire        index_phase = op_update || op_target;
     reg  [15:0] scratch_back;
 
     always @* begin
-        case (phase)
-            PHASE_WEIGHT: scratch_back = product_b[31:16];
-            PHASE_SMOOTH: scratch_back = {9'd0, position_value_4[10:4]};
-            PHASE_GAIN_COPY: scratch_back = {9'd0, scratch_4[10:4]};
-            default: scratch_back = {9'd0, gained_4[9:3]};
-        endcase
+        if (op_weight)
+            scratch_back = product[31:16];
+        else if (op_smooth)
+            scratch_back = {9'd0, result_first[10:4]};
+        else if (op_copy)
+            scratch_back = {9'd0, scratch_h[10:4]};
+        else
+            scratch_back = {9'd0, gained[9:3]};
     end
 
-    wire write_back = write_step && stage_valid[3];
-    wire [3:0] ring_back = write_back ? (4'd1 << ring_4) : 4'd0;
-    wire [3:0] gain_write = ((phase == PHASE_UPDATE) || (phase == PHASE_GAIN_COPY)) ? ring_back : 4'd0;
-    wire [3:0] target_write = ((phase == PHASE_TARGET) || (phase == PHASE_WEIGHT)) ? ring_back : 4'd0;
-    wire [3:0] smoothed_write = ((phase == PHASE_SMOOTH) || (phase == PHASE_GAIN_COPY)) ? ring_back : 4'd0;
-    wire [3:0] scratch_write = ring_back;
+    wire       gain_back_phase = op_update || op_copy;
+    wire       target_back_phase = op_target || op_weight;
+    wire       smoothed_back_phase = op_smooth || op_copy;
+    wire [3:0] write_ring = band_end ? (4'd1 << sweep_ring) : 4'd0;
 
     // BLOCK EXPONENT AND ERROR PEAK
-    wire [20:0] error_magnitude = operand_d[20] ? (~operand_d + 21'd1) : operand_d;
-    wire [7:0]  gained_exponent_4 = gained_4[17:10];
+    wire [20:0] error_magnitude = multiplier_b[20] ? (~multiplier_b + 21'd1) : multiplier_b;
+    wire [7:0]  gained_exponent = gained[17:10];
 
     always @(posedge clk_solver or negedge core_rst_n) begin
         if (!core_rst_n) begin
@@ -379,20 +403,34 @@ module wdrc_solver (
         end else if (write_phase && !phase_go) begin
             block_next <= 8'h80;
             error_peak <= 21'd0;
-        end else if (write_step) begin
-            if (stage_valid[3] && index_phase && ($signed(gained_exponent_4) > $signed(block_next)))
-                block_next <= gained_exponent_4;
-            if (stage_valid[2] && (phase == PHASE_UPDATE) && (error_magnitude > error_peak))
+        end else if (write_run) begin
+            if (band_end && index_phase && ($signed(gained_exponent) > $signed(block_next)))
+                block_next <= gained_exponent;
+            if ((micro == 3'd4) && op_update && (error_magnitude > error_peak))
                 error_peak <= error_magnitude;
         end
     end
 
+    // BROADCAST PIPELINE
+    reg  [7:0]  cast_exponent;
+    reg  [15:0] cast_mantissa;
+    reg  [22:0] cast_excitation;
+    wire [17:0] gained_h = {2'b00, level_h} + {{2{gain_h[15]}}, gain_h};
+    wire [8:0]  cast_shift_full = {block_exponent[7], block_exponent} - {cast_exponent[7], cast_exponent};
+    wire [4:0]  cast_shift = (cast_shift_full > 9'd22) ? 5'd23 : cast_shift_full[4:0];
+
+    always @(posedge clk_cast) begin
+        cast_exponent <= gained_h[17:10];
+        cast_mantissa <= scratch_h;
+        cast_band_1 <= band_index;
+        cast_excitation <= {cast_mantissa, 7'd0} >> cast_shift;
+        cast_band_2 <= cast_band_1;
+    end
+
     // CLASS AND BROADCAST OUTPUTS
-    wire [5:0] band_index_1 = {ring_1, band_1[0], band_1[3:1]};
-    wire [5:0] band_index_3 = {ring_3, band_3[0], band_3[3:1]};
-    wire [1:0] class_1 = {1'b0, level_1 >= class_limits[15:0]} + {1'b0, level_1 >= class_limits[31:16]}
-                       + {1'b0, level_1 >= class_limits[47:32]};
-    wire       class_send = step_advance && stage_valid[0] && (phase == PHASE_TARGET);
+    wire [1:0] class_h = {1'b0, level_h >= class_limits[15:0]} + {1'b0, level_h >= class_limits[31:16]}
+                       + {1'b0, level_h >= class_limits[47:32]};
+    wire       class_send = write_run && (micro == 3'd0) && op_target;
 
     always @(posedge clk_solver or negedge core_rst_n) begin
         if (!core_rst_n) begin
@@ -406,12 +444,12 @@ module wdrc_solver (
         end else begin
             class_valid <= class_send;
             if (class_send) begin
-                class_band <= band_index_1;
-                class_value <= class_1;
+                class_band <= band_index;
+                class_value <= class_h;
             end
             bcast_valid <= cast_emit;
             if (cast_emit) begin
-                bcast_band <= band_index_3;
+                bcast_band <= cast_band_2;
                 bcast_value <= {1'b0, cast_excitation};
             end
             if (cast_emit || spread_clear)
@@ -425,8 +463,7 @@ module wdrc_solver (
     // After a select changes, the lanes are read from the sixth cycle on, one a cycle.
     // The energy clear follows the last lane with the select unchanged.
     wire       snapshot = (phase == PHASE_SNAPSHOT);
-    wire [2:0] select_base = snapshot ? 3'd0 : state_count[3:1];
-    wire [2:0] select_next = select_base + read_group[2:0] + 3'd1;
+    wire [2:0] select_next = read_group[2:0] + 3'd1;
     wire       readout_run = readout_phase && phase_go && (read_group < 4'd8);
     wire       lane_read = readout_run && (settle == 3'd5) && (read_lane < 4'd8);
     wire       group_end = readout_run && (read_lane == 4'd8) && (!snapshot || energy_clear);
@@ -446,7 +483,7 @@ module wdrc_solver (
             read_lane <= 4'd0;
             energy_clear <= 1'b0;
             if (readout_phase)
-                acc_select <= {!snapshot, select_base};
+                acc_select <= {!snapshot, 3'd0};
         end else begin
             energy_clear <= readout_run && snapshot && (read_lane == 4'd8) && !energy_clear;
             if (settle != 3'd5)
@@ -524,7 +561,7 @@ module wdrc_solver (
                     cast_state <= CAST_RUN;
                 end
             end else if (cast_state == CAST_RUN) begin
-                if (step == SWEEP_CAST_STEPS)
+                if (!cast_busy)
                     cast_state <= CAST_TAIL;
             end else if (cast_tail != 4'd7) begin
                 cast_tail <= cast_tail + 4'd1;
@@ -536,7 +573,7 @@ module wdrc_solver (
 
     // SEQUENCE
     wire last_iteration = (iteration == 4'd7) || (!full_solve && (error_peak < {5'd0, tolerance}));
-    wire write_done = phase_go && (step == SWEEP_WRITE_STEPS);
+    wire write_done = phase_go && (band_count == 7'd64);
     wire engine_done = phase_go && !any_run && !engine_start;
 
     always @* begin
@@ -943,21 +980,25 @@ module wdrc_solver (
                                        : (engine_kind == KIND_LEVEL) ? {9'd0, target_entry}
                                        : entry;
             wire [15:0] level_tail = level_log_write[g] ? log_word : (return_level ? level_return : head_level);
-            wire [15:0] scratch_tail = scratch_log_write[g] ? log_word : (return_scratch ? scratch_return : head_scratch);
-            wire [15:0] target_tail = return_target ? entry : head_target;
+            wire [15:0] scratch_kept = write_ring[g] ? scratch_back : head_scratch;
+            wire [15:0] scratch_tail = scratch_log_write[g] ? log_word : (return_scratch ? scratch_return : scratch_kept);
+            wire [15:0] target_kept = (write_ring[g] && target_back_phase) ? result_first : head_target;
+            wire [15:0] target_tail = return_target ? entry : target_kept;
+            wire [15:0] gain_tail = (write_ring[g] && gain_back_phase) ? result_second : gain[15:0];
+            wire [15:0] smoothed_tail = (write_ring[g] && smoothed_back_phase) ? result_first : head_smoothed;
 
             always @(posedge clk_level) begin
                 level <= {level_tail, level[255:16]};
             end
 
             always @(posedge clk_scratch) begin
-                scratch <= {scratch_tail, scratch_write[g] ? scratch_back : scratch[255:240], scratch[239:16]};
+                scratch <= {scratch_tail, scratch[255:16]};
             end
 
             always @(posedge clk_state) begin
-                gain <= {gain[15:0], gain_write[g] ? gain_back : gain[255:240], gain[239:16]};
-                smoothed <= {smoothed[15:0], smoothed_write[g] ? position_value_4 : smoothed[255:240], smoothed[239:16]};
-                target <= {target_tail, target_write[g] ? position_value_4 : target[255:240], target[239:16]};
+                gain <= {gain_tail, gain[255:16]};
+                smoothed <= {smoothed_tail, smoothed[255:16]};
+                target <= {target_tail, target[255:16]};
             end
 
             always @(posedge clk_level or negedge core_rst_n) begin
@@ -988,11 +1029,11 @@ module wdrc_solver (
             assign scratch_zero[g] = (scratch_count == 4'd0);
             assign state_zero[g] = (ring_count == 4'd0);
             assign state_count[4*g +: 4] = ring_count;
-            assign level_p15[16*g +: 16] = level[255:240];
-            assign gain_p15[16*g +: 16] = gain[255:240];
-            assign smoothed_p15[16*g +: 16] = smoothed[255:240];
-            assign target_p15[16*g +: 16] = target[255:240];
-            assign scratch_p15[16*g +: 16] = scratch[255:240];
+            assign level_head[16*g +: 16] = level[15:0];
+            assign gain_head[16*g +: 16] = gain[15:0];
+            assign smoothed_head[16*g +: 16] = smoothed[15:0];
+            assign target_head[16*g +: 16] = target[15:0];
+            assign scratch_head[16*g +: 16] = scratch[15:0];
 
             // bank port
             assign solver_req[g] = request;

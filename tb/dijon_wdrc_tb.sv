@@ -1874,7 +1874,8 @@ end
 // samples into frame 3, where the gains of its frame 1 solve apply, as that
 // is the solve that stops early. The other shortened cases stop two
 // samples into frame 2, after the first solved gains, and the audio-rate
-// case after four samples.
+// case after four samples. noise_600 is broadband noise one sample every
+// 600 cycles, where the weight copy meets a longer gap than at full load.
 task automatic run_cases();
     run_idle();
     run_early_samples();
@@ -1883,6 +1884,7 @@ task automatic run_cases();
     run_case("tone_50hz", 2 * FRAME_SAMPLES + 2);
     run_case("audio_rate", 4);
     run_case("half_load", 2 * FRAME_SAMPLES + 2);
+    run_case("noise_600", 2 * FRAME_SAMPLES + 2);
     run_case("flat_fit", 0);
     offer_extra(1);
     reset_in_pass(6, extra_capture);
