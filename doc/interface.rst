@@ -136,9 +136,14 @@ bank write or read from the ring while running   refused: a write is discarded, 
 or while a restart is clearing                   zeros, and ``STATUS.refused`` is set
 bank access while held                           performed in arrival order
 register access at any time                      performed, in arrival order
-ring frame while the compute domain is in reset  the frame is cut: its remaining words are
+ring frame while the compute domain is in reset  a word due while the ring side sees the
+                                                 compute domain down (from the reset until
+                                                 about six ring cycles after it ends) cuts
+                                                 the frame: its remaining words are
                                                  discarded, read slots return zeros, and
-                                                 ``RING_STATUS.compute_reset`` is set
+                                                 ``RING_STATUS.compute_reset`` is set. A
+                                                 frame with no word due in that window is
+                                                 served.
 compute reset while words are queued             the queued words are discarded with the frame
 ring reset while a word crosses                  the word is written whole or not at all
 pass and solver on one ``bank64`` cycle          the pass wins; the solver waits for a free cycle

@@ -323,6 +323,7 @@ localparam int OP_LOAD_CASE = 13;
 localparam int OP_LOAD_SWITCHES = 14;
 localparam int OP_CHECK_WORDS = 15;
 localparam int OP_PUSH = 16;
+localparam int OP_LOAD_READ_BACK = 17;
 
 int op_code = 0;
 bit op_pending = 1'b0;
@@ -551,6 +552,7 @@ int input_count = 0;
 int expected_count = 0;
 bit switch_flag [MAX_SAMPLES];
 int switch_count = 0;
+logic [63:0] read_back_words [64];
 string fitting_names [2] = '{"fitting_loss", "fitting_flat"};
 
 // HOST PROCESS
@@ -880,6 +882,16 @@ task automatic do_load_switches();
         fail("gain_switch.hex flags no output");
 endtask
 
+// Applied weights of the last finished solve, one line per band.
+task automatic do_load_read_back();
+    int count;
+    read_hex({"tests/cases/", op_text, "/read_back.hex"}, count);
+    if (count != 65 || hex_buffer[64][31:0] != 32'hFFFFFFFF)
+        fail($sformatf("read_back.hex holds %0d lines for 64 bands", count));
+    for (int i = 0; i < 64; i++)
+        read_back_words[i] = hex_buffer[i];
+endtask
+
 // Judges read_words after a transfer of other_pattern() over pattern()
 // with a reset from byte op_reset_byte on. Every word must be whole,
 // words complete ten cycles before the reset must be new, and words
@@ -950,6 +962,7 @@ initial begin
             OP_WRITE_FITTING: do_write_fitting();
             OP_LOAD_CASE: do_load_case();
             OP_LOAD_SWITCHES: do_load_switches();
+            OP_LOAD_READ_BACK: do_load_read_back();
             OP_CHECK_WORDS: do_check_words();
             OP_PUSH:
                 for (int i = 0; i < op_count; i++)
@@ -1279,6 +1292,30 @@ task automatic shorten_case(input string name, input int limit);
     end
 endtask
 
+// Words 496 to 511 of each bank64 hold the applied weights that the last
+// finished solve wrote, and clearing run leaves them.
+task automatic check_read_back(input string name);
+    int frame;
+    bit complete;
+    op_text = name;
+    host(OP_LOAD_READ_BACK);
+    reg_write(TARGET_REGS, REG_CONTROL, 32'h0);
+    poll_status(STATUS_HELD, STATUS_HELD, 50, {name, ": hold before the read-back"});
+    /*verilator unroll_disable*/
+    for (int b = 0; b < 4; b++) begin
+        send_frame(COMMAND_READ, b, 496, 16, frame);
+        ring_drain();
+        read_take(frame, b, 16, complete);
+        if (!complete)
+            fail($sformatf("%s: read-back of bank64_%0d lost its slots", name, b));
+        for (int i = 0; i < 16; i++)
+            if ((read_words[i] & APPLIED_BITS) !== (read_back_words[16 * b + i] & APPLIED_BITS))
+                fail($sformatf("%s: band %0d applied weights in word %0d of bank64_%0d read 0x%016h, expected 0x%016h",
+                               name, 16 * b + i, 496 + i, b, read_words[i] & APPLIED_BITS,
+                               read_back_words[16 * b + i] & APPLIED_BITS));
+    end
+endtask
+
 // Replays a case, or its first limit samples, from the fitting it names.
 task automatic run_case(input string name, input int limit);
     real interval;
@@ -1291,7 +1328,9 @@ task automatic run_case(input string name, input int limit);
     load_fitting(1'b0);
     replay_case(name);
     check_ring_status(32'h0, name);
-    check_solve_count(name == "workload", name);
+    check_solve_count(name == "workload" || name == "quiet_bands", name);
+    if (name == "quiet_bands")
+        check_read_back(name);
     if (name != "workload")
         return;
 
@@ -1876,6 +1915,8 @@ end
 // samples into frame 2, after the first solved gains, and the audio-rate
 // case after four samples. noise_600 is broadband noise one sample every
 // 600 cycles, where the weight copy meets a longer gap than at full load.
+// quiet_bands is one frame whose solve is judged by its applied weights,
+// read back from the banks once it has finished.
 task automatic run_cases();
     run_idle();
     run_early_samples();
@@ -1885,6 +1926,7 @@ task automatic run_cases();
     run_case("audio_rate", 4);
     run_case("half_load", 2 * FRAME_SAMPLES + 2);
     run_case("noise_600", 2 * FRAME_SAMPLES + 2);
+    run_case("quiet_bands", 0);
     run_case("flat_fit", 0);
     offer_extra(1);
     reset_in_pass(6, extra_capture);
