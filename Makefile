@@ -1,0 +1,91 @@
+PDK_ROOT ?= /opt/pdk
+PYTHON_EXE ?= python3
+THREADS ?= 4
+BUILD_DIR ?= build/flow
+RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+SDC_FILE ?= constraints/flow.sdc
+
+export PDK_ROOT THREADS RTL_FILES SDC_FILE
+export OUT_DIR := $(BUILD_DIR)
+export FLOW_DIR := flow
+export TMPDIR := /tmp
+
+OPENROAD := openroad -no_init -no_splash -exit
+
+.PHONY: all synth floorplan pdn place report check picture early clean \
+	model-check model-report cases generated-check function ci ci-flow ci-function
+
+all: place
+
+synth: $(BUILD_DIR)/synth.v
+floorplan: $(BUILD_DIR)/floorplan.odb
+pdn: $(BUILD_DIR)/pdn.odb
+place: $(BUILD_DIR)/place.odb
+report: $(BUILD_DIR)/place_func.rpt $(BUILD_DIR)/place_shift.rpt
+picture: $(BUILD_DIR)/place.png
+
+$(BUILD_DIR):
+	mkdir -p $@
+
+$(BUILD_DIR)/synth.v: $(RTL_FILES) flow/synth.tcl flow/abc.script | $(BUILD_DIR)
+	yosys -q -l $(BUILD_DIR)/synth.log -c flow/synth.tcl
+
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v flow/floorplan.tcl flow/kit.tcl
+	$(OPENROAD) -log $(BUILD_DIR)/floorplan.log flow/floorplan.tcl
+
+$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/floorplan.odb flow/pdn.tcl
+	$(OPENROAD) -log $(BUILD_DIR)/pdn.log flow/pdn.tcl
+
+$(BUILD_DIR)/place.odb: $(BUILD_DIR)/pdn.odb flow/place.tcl flow/kit.tcl flow/parasitics.tcl \
+		flow/scan_chains.tcl flow/netlist_walk.tcl $(SDC_FILE) constraints/dijon_wdrc.sdc
+	$(OPENROAD) -log $(BUILD_DIR)/place.log flow/place.tcl
+
+$(BUILD_DIR)/place_%.rpt: $(BUILD_DIR)/place.odb flow/report.tcl constraints/%.sdc constraints/dijon_wdrc.sdc
+	REPORT_DB=$< REPORT_SDC=constraints/$*.sdc REPORT_FILE=$@ $(OPENROAD) -log $(BUILD_DIR)/place_$*.log flow/report.tcl
+
+$(BUILD_DIR)/place.png: $(BUILD_DIR)/place.odb flow/picture.py
+	$(PYTHON_EXE) flow/picture.py $(BUILD_DIR)/place.def $@
+
+check: $(BUILD_DIR)/place.odb flow/check_floorplan.tcl flow/netlist_walk.tcl
+	CHECK_DB=$< $(OPENROAD) flow/check_floorplan.tcl
+
+early: $(BUILD_DIR)/place.odb
+	signoff run signoff/dijon_wdrc.toml --early $<
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+# MODEL AND VECTORS
+# The vectors and the model report are committed with their generator, so
+# CI regenerates them and fails on any difference.
+model-check:
+	python3 -m model.check
+
+model-report:
+	python3 -m model.report
+
+cases:
+	python3 -m model.gen_cases
+
+generated-check:
+	python3 -m model.gen_cases
+	python3 -m model.report
+	git diff --exit-code -- tests/cases doc/model_report.rst
+	test -z "$$(git status --porcelain -- tests/cases doc/model_report.rst)"
+
+# FUNCTION
+function:
+	signoff run signoff/dijon_wdrc.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
+
+# CI
+# The function checks read the vectors, so they follow their regeneration.
+ci-function:
+	$(MAKE) model-check
+	$(MAKE) generated-check
+	$(MAKE) function
+
+ci-flow: $(BUILD_DIR)/place.odb
+	CHECK_DB=$< $(OPENROAD) flow/check_floorplan.tcl
+	signoff run signoff/dijon_wdrc.toml --early $<
+
+ci: ci-function ci-flow

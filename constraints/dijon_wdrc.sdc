@@ -1,0 +1,108 @@
+if {![info exists mode] || $mode ni {func shift flow}} {
+    error "read constraints/func.sdc, shift.sdc or flow.sdc"
+}
+
+# CLOCKS
+set clk_period [expr {$mode eq "shift" ? 40.0 : 8.333}]
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# OCV DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# MODE
+if {$mode eq "func"} {
+    # Functional mode: scan shift off, reset synchronizers in use.
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "shift"} {
+    # Shift mode: every flop takes its scan input, every clock gate is open,
+    # and the resets bypass their synchronizers.
+    set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports test_mode]
+} else {
+    # The flow times functional mode with scan_en and test_mode left free, so
+    # that their nets are buffered and the scan paths get hold repair. They
+    # switch only between modes and are bounded loosely, without hold.
+    set_max_delay 8.0 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
+    set_false_path -hold -from [get_ports {scan_en test_mode}]
+}
+
+# BOUNDARY
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.015 [all_outputs]
+
+# PORT BUDGETS
+# Port delays count from the registers' mean clock arrival once the tree is
+# built, and from the clock edge before it.
+source /opt/signoff/sdc.tcl
+set compute_clock [at_mean_arrival clk]
+set ring_clock [at_mean_arrival ring_clk]
+
+if {$mode ne "shift"} {
+    # SAMPLE STREAM (clk)
+    set_input_delay {*}$compute_clock -max 3.3 [get_ports s_axis_*]
+    set_input_delay {*}$compute_clock -min 0.0 [get_ports s_axis_*]
+    set_output_delay {*}$compute_clock -max 3.75 [get_ports m_axis_*]
+    set_output_delay {*}$compute_clock -min 0.0 [get_ports m_axis_*]
+
+    # FITTING RING (ring_clk)
+    set_input_delay {*}$ring_clock -max 18.0 [get_ports ring_in_*]
+    set_input_delay {*}$ring_clock -min 0.0 [get_ports ring_in_*]
+    set_output_delay {*}$ring_clock -max 18.0 [get_ports ring_out_*]
+    set_output_delay {*}$ring_clock -min 0.0 [get_ports ring_out_*]
+
+    # SCAN PORTS
+    # In functional mode scan_in reaches only scan inputs that scan_en holds
+    # deselected, and scan_out repeats a register that nothing outside reads.
+    # They have no budget in this mode, so a loose bound and no hold check.
+    set_max_delay 8.0 -ignore_clock_latency -from [get_ports scan_in*]
+    set_false_path -hold -from [get_ports scan_in*]
+    set_max_delay 8.0 -ignore_clock_latency -to [get_ports scan_out*]
+} else {
+    # SCAN CHAINS
+    # Chains 0 to 6 hold clk flops and chain 7 the ring_clk flops.
+    set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+    set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+    set_input_delay {*}$compute_clock -max 10.0 $scan_inputs
+    set_input_delay {*}$compute_clock -min 0.0 $scan_inputs
+    set_output_delay {*}$compute_clock -max 10.0 $scan_outputs
+    set_output_delay {*}$compute_clock -min 0.0 $scan_outputs
+    set_input_delay {*}$ring_clock -max 10.0 [get_ports {scan_in[7]}]
+    set_input_delay {*}$ring_clock -min 0.0 [get_ports {scan_in[7]}]
+    set_output_delay {*}$ring_clock -max 10.0 [get_ports {scan_out[7]}]
+    set_output_delay {*}$ring_clock -min 0.0 [get_ports {scan_out[7]}]
+
+    # FUNCTIONAL PORTS
+    # While the chains shift, every flop takes its scan input and the tester
+    # holds the stream and ring ports, so their paths carry no data. They
+    # have no budget in this mode, so a loose bound and no hold check.
+    set_max_delay 8.0 -ignore_clock_latency -from [get_ports {s_axis_* ring_in_*}]
+    set_false_path -hold -from [get_ports {s_axis_* ring_in_*}]
+    set_max_delay 8.0 -ignore_clock_latency -to [get_ports {m_axis_* ring_out_*}]
+}
+
+# RESETS
+# rst_n and ring_rst_n are asynchronous. They reach their two-flop
+# synchronizers, and in shift mode the reset pins of the flops through the
+# test bypass. Both are bounded rather than timed against a clock, and have
+# no hold check.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# CLOCK DOMAIN CROSSINGS
+# clk and ring_clk are asynchronous and meet only in the two FIFOs (Gray
+# pointers, words read from the entries) and in the reset and wake
+# synchronizers. Every such path is bounded to 8 ns, and has no hold check.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -1,0 +1,2 @@
+set mode func
+source constraints/dijon_wdrc.sdc

@@ -1,0 +1,2 @@
+set mode shift
+source constraints/dijon_wdrc.sdc
