@@ -1,0 +1,25 @@
+Runs
+====
+
+Every flow run that decided something, at the slow corner in ``func`` with
+ideal clocks unless noted. Hold, overflow and DRC stay empty until the clock
+tree, global route and detailed route exist.
+
+======= ========= ======== ============ ========= ====== ======== ===== ============ ==========================
+run     RTL       flow     stage        WNS (ns)  TNS    hold     over- DRC          cell area
+                                                  (ns)   (ns)     flow               (mm2)
+======= ========= ======== ============ ========= ====== ======== ===== ============ ==========================
+r01     b66c965   9ef57e8  synthesis    \-        \-     \-       \-    \-           1.668 (92,220 cells)
+r04a    805441d   draft    placement    -5.40     -4,212 not run  \-    \-           not recorded
+r04b    b66c965   9ef57e8  placement    +0.07     0      not run  \-    \-           2.147 (115,340 cells)
+======= ========= ======== ============ ========= ====== ======== ===== ============ ==========================
+
+Records:
+
+- ``r01_first_synthesis.rst``: cell count against the estimate, ``LANES``,
+  trial outline.
+- ``r02_bench_ring_reset.rst``: first bench run on the full RTL, ring reset
+  recovery, bench time.
+- ``r03_mutants.rst``: mutant runs and the survivors.
+- ``r04_trial_placement.rst``: placement from -5.40 ns to +0.07 ns, power
+  grid departure.

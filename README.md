@@ -1,0 +1,86 @@
+# Dijon-WDRC
+
+Dijon-WDRC is the loudness-model compressor of a hearing-aid DSP. It splits
+16-bit samples at 32 kHz into 64 gammachirp channels at half-ERB spacing,
+measures band energy over 32-sample frames, solves a loudness model for 64
+band gains once per frame, and returns the gain-weighted sum of the channels
+exactly 800 cycles after each input. It is one flat IHP SG13G2 hard macro,
+`dijon_wdrc`, at 120 MHz with eight SRAM macros, loaded at fitting time
+through an 8-bit ring on its own clock.
+
+![Placed block](doc/layout_placed.png)
+
+The picture is the placed block of run r04b (`flow/picture.py`): the four
+512x64 banks in two stacks across the middle, the 512x32 banks on the north
+and south edges, standard cells in blue.
+
+**Status: not signed off.** This is the trial netlist. The RTL, the bench,
+the model and the flow through placement are complete at full size. The
+clock tree, routing, GDS and the full sign-off run have not been made yet,
+so every layout, power and sign-off timing target is open.
+
+## Targets and results
+
+| target | specification | measured | source |
+|---|---|---|---|
+| compute clock, slow corner, 5% OCV | 8.333 ns | placed WNS +0.07 ns, ideal clocks | r04b: RTL `b66c965`, flow `9ef57e8` |
+| sample interval at full load | at most 576 cycles | 576 | bench `workload`, `6725eca` |
+| latency, input to output register | exactly 800 cycles | 800 in every run (min and max) | bench, `6725eca` |
+| outputs against the bit-exact model | every output | every output of all 4 runs | bench, `6725eca` |
+| gains of frame f from frame f+2 | at full load, 8 iterations | met, each solve 16,122 of 18,432 cycles | bench `workload`; solver unit bench |
+| flat-fit response, 200 Hz to 8 kHz | stated in the specification | -1.82 dB, ripple 0.024 dB | `make model-report` |
+| gain ripple, 48.7 Hz tone | filtered by a 20 ms low-pass | 0.10 dB | `make model-report` |
+| mutants | 85% of 30, 70% of 20 | 90%, 80% | r03, `6725eca` |
+| coverage | 90% of lines and branches | 98.8%, 98.4% | `signoff --only coverage`, `b66c965` |
+| cells in the synthesized netlist | 62,000 planned, 93,000 allowed | 92,220 (estimate in the requirements 31,000) | r01 |
+| starting utilization | 54% | 53.9% | floorplan check, r04b |
+| outline | 1.6:1, from the synthesized area | die 2,947.68 x 1,855.98 um | r01, r04b |
+| flops behind clock gates | at least 90% | 99.5% in a unit synthesis, routed figure open | RTL synthesis count |
+| setup and hold, both modes, both corners, extracted | no violation | not run | open |
+| static IR drop | 3% per rail | not run | open |
+| idle power / full load | at most 15% | not run | open |
+| half-load power / full load | at most 60% | not run | open |
+| DRC, LVS, antennas | clean | not run | open |
+
+## Closed and open
+
+Closed in this state:
+
+- Specification (`doc/plan.rst`), interface note (`doc/interface.rst`) and
+  review table (`doc/design_review.rst`).
+- Bit-exact model (`model/`) and its vectors (`tests/cases/`).
+- RTL of every unit at full size (`rtl/`), self-checking bench (`tb/`) with
+  mutants and coverage above their bars.
+- Constraints by mode (`constraints/`), flow through placement (`flow/`), and
+  the floorplan and scan check on the placed database.
+
+Open:
+
+- Clock tree, routing, fill, GDS, and the full `signoff run` with its own
+  scripts (scan-shift simulation of the routed netlist, four-state reset
+  simulation, power ratios, gating share). RTL freeze is not declared.
+- The power grid draws Metal5 only over the SRAMs, not across the core as the
+  plan says, because pdngen dropped the rails' vias with full-width Metal5
+  straps (r04).
+- The block is three times the planned cell count (r01), so the synthesized
+  netlist sits within 1% of the size bar.
+- `wdrc_lane` shares one loop variable between always blocks, and Yosys
+  warns of conflicting drivers on it before optimization removes it.
+- Seven mutants survive with reasons in r03. Mutants 20 and 92 move timing
+  that the specification leaves free.
+
+## Using the repository
+
+The project needs the installed `signoff` command (the sign-off), Yosys,
+OpenROAD, Verilator, KLayout and Python 3 with NumPy, with the IHP SG13G2 kit
+in `$PDK_ROOT`.
+
+| command | what it does |
+|---|---|
+| `make -j2 ci` | the test command: model check, regeneration check of the vectors, `signoff run --only lock,design,bench,coverage,mutants`, flow through placement, floorplan and scan check, `signoff run --early` on the placed database |
+| `make place` | synthesis, floorplan, power grid and placement into `build/flow/` |
+| `make report picture` | timing reports of the placed block in both modes, and its picture |
+| `make model-report` | the flat-fit and 50 Hz figures of the specification |
+| `make cases` | regenerates `tests/cases/` from the model |
+
+`build/` may be a link to a folder elsewhere. Run records are in `runs/`.
