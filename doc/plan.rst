@@ -489,6 +489,11 @@ Nothing is drawn on TopMetal2, which carries the chip's grid. Static drop is
 judged with the block fed only where the chip's TopMetal2 straps, assumed at a
 150 um pitch, cross the TopMetal1 pins. The limit is 3% per rail.
 
+The trial placement (run r04) draws Metal5 only over the SRAMs and joins the
+Metal1 rails straight to TopMetal1 straps at a 50.4 um pitch, because pdngen
+dropped the rails' stacked vias under full-width Metal5 straps. The grid is
+open until its drop has been analysed.
+
 Timing budgets
 --------------
 
