@@ -13,6 +13,7 @@ export TMPDIR := /tmp
 OPENROAD := openroad -no_init -no_splash -exit
 
 .PHONY: all synth floorplan pdn place report check picture early clean \
+	cts global_route report-cts report-global-route \
 	model-check model-report cases generated-check function ci ci-flow ci-function
 
 all: place
@@ -23,6 +24,10 @@ pdn: $(BUILD_DIR)/pdn.odb
 place: $(BUILD_DIR)/place.odb
 report: $(BUILD_DIR)/place_func.rpt $(BUILD_DIR)/place_shift.rpt
 picture: $(BUILD_DIR)/place.png
+cts: $(BUILD_DIR)/cts.odb
+global_route: $(BUILD_DIR)/global_route.odb
+report-cts: $(BUILD_DIR)/cts_func.rpt $(BUILD_DIR)/cts_shift.rpt
+report-global-route: $(BUILD_DIR)/global_route_func.rpt $(BUILD_DIR)/global_route_shift.rpt
 
 $(BUILD_DIR):
 	mkdir -p $@
@@ -45,6 +50,22 @@ $(BUILD_DIR)/place_%.rpt: $(BUILD_DIR)/place.odb flow/report.tcl constraints/%.s
 
 $(BUILD_DIR)/place.png: $(BUILD_DIR)/place.odb flow/picture.py
 	$(PYTHON_EXE) flow/picture.py $(BUILD_DIR)/place.def $@
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/cts.tcl flow/kit.tcl flow/parasitics.tcl \
+		$(SDC_FILE) constraints/dijon_wdrc.sdc
+	$(OPENROAD) -log $(BUILD_DIR)/cts.log flow/cts.tcl
+
+$(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb flow/global_route.tcl flow/kit.tcl flow/parasitics.tcl \
+		$(SDC_FILE) constraints/dijon_wdrc.sdc
+	$(OPENROAD) -log $(BUILD_DIR)/global_route.log flow/global_route.tcl
+
+$(BUILD_DIR)/cts_%.rpt: $(BUILD_DIR)/cts.odb flow/report_corners.tcl constraints/%.sdc constraints/dijon_wdrc.sdc
+	REPORT_DB=$< REPORT_SDC=constraints/$*.sdc REPORT_FILE=$@ $(OPENROAD) -log $(BUILD_DIR)/cts_$*.log flow/report_corners.tcl
+
+$(BUILD_DIR)/global_route_%.rpt: $(BUILD_DIR)/global_route.odb flow/report_corners.tcl constraints/%.sdc \
+		constraints/dijon_wdrc.sdc
+	REPORT_DB=$< REPORT_SDC=constraints/$*.sdc REPORT_FILE=$@ REPORT_SPEF=$(BUILD_DIR)/global_route_CORNER.spef \
+		$(OPENROAD) -log $(BUILD_DIR)/global_route_$*.log flow/report_corners.tcl
 
 check: $(BUILD_DIR)/place.odb flow/check_floorplan.tcl flow/netlist_walk.tcl
 	CHECK_DB=$< $(OPENROAD) flow/check_floorplan.tcl
@@ -83,9 +104,36 @@ ci-function:
 	$(MAKE) model-check
 	$(MAKE) generated-check
 	$(MAKE) function
+	$(MAKE) reset-xcheck
 
 ci-flow: $(BUILD_DIR)/place.odb
 	CHECK_DB=$< $(OPENROAD) flow/check_floorplan.tcl
+	GATED_DB=$< GATED_SHARE_MIN=90 $(OPENROAD) flow/gated_share.tcl
 	signoff run signoff/dijon_wdrc.toml --early $<
 
 ci: ci-function ci-flow
+
+# RESET AND GATING CHECKS
+RESET_XCHECK_DIR ?= build/reset_xcheck
+KIT_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
+	sg13g2_stdcell/verilog/sg13g2_udp.v sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+	sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+GATED_DB ?= $(BUILD_DIR)/place.odb
+GATED_SHARE_MIN ?= 90
+
+.PHONY: reset-xcheck gated-share
+
+# FUNCTIONAL selects the SRAM models' plain behavioural view. Icarus answers
+# each edge path with ifnone in the kit's cell file with a "sorry", so those
+# lines are kept out of the printed compiler messages.
+reset-xcheck: tests/reset_xcheck/dijon_wdrc_xcheck.v $(RTL_FILES)
+	mkdir -p $(RESET_XCHECK_DIR)
+	iverilog -g2005 -DFUNCTIONAL -s dijon_wdrc_xcheck -o $(RESET_XCHECK_DIR)/xcheck.vvp $^ $(KIT_MODELS) \
+		2> $(RESET_XCHECK_DIR)/compile.log || { cat $(RESET_XCHECK_DIR)/compile.log; exit 1; }
+	grep -v 'sorry: ifnone' $(RESET_XCHECK_DIR)/compile.log || true
+	vvp -n -l $(RESET_XCHECK_DIR)/xcheck.log $(RESET_XCHECK_DIR)/xcheck.vvp
+	grep -q '^PASS reset_xcheck' $(RESET_XCHECK_DIR)/xcheck.log
+
+gated-share: $(GATED_DB) flow/gated_share.tcl flow/kit.tcl
+	GATED_DB=$< GATED_SHARE_MIN=$(GATED_SHARE_MIN) $(OPENROAD) flow/gated_share.tcl
