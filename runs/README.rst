@@ -12,6 +12,7 @@ run     RTL       flow     stage        WNS (ns)  TNS    hold     over- DRC     
 r01     b66c965   9ef57e8  synthesis    \-        \-     \-       \-    \-           1.668 (92,220 cells)
 r04a    805441d   draft    placement    -5.40     -4,212 not run  \-    \-           not recorded
 r04b    b66c965   9ef57e8  placement    +0.07     0      not run  \-    \-           2.147 (115,340 cells)
+r05     b66c965   probe    global route -0.390    -2.91  -1.060   0     \-           not recorded
 ======= ========= ======== ============ ========= ====== ======== ===== ============ ==========================
 
 Records:
@@ -23,3 +24,5 @@ Records:
 - ``r03_mutants.rst``: mutant runs and the survivors.
 - ``r04_trial_placement.rst``: placement from -5.40 ns to +0.07 ns, power
   grid departure.
+- ``r05_first_clock_tree.rst``: first clock tree, hold repair stopped, global
+  route of the unrepaired tree with no overflow.

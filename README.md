@@ -35,7 +35,7 @@ so every layout, power and sign-off timing target is open.
 | cells in the synthesized netlist | 62,000 planned, 93,000 allowed | 92,220 (estimate in the requirements 31,000) | r01 |
 | starting utilization | 54% | 53.9% | floorplan check, r04b |
 | outline | 1.6:1, from the synthesized area | die 2,947.68 x 1,855.98 um | r01, r04b |
-| flops behind clock gates | at least 90% | 99.5% in a unit synthesis, routed figure open | RTL synthesis count |
+| flops behind clock gates | at least 90% | 99.44% (20,919 of 21,037), routed figure open | `make gated-share` on r04b |
 | setup and hold, both modes, both corners, extracted | no violation | not run | open |
 | static IR drop | 3% per rail | not run | open |
 | idle power / full load | at most 15% | not run | open |
@@ -53,12 +53,22 @@ Closed in this state:
   mutants and coverage above their bars.
 - Constraints by mode (`constraints/`), flow through placement (`flow/`), and
   the floorplan and scan check on the placed database.
+- Two of the project's own checks: a four-state simulation in Icarus in which
+  no output is unknown once the resets have acted (`make reset-xcheck`), and
+  the share of flops behind clock gates (`make gated-share`). Both run in CI,
+  on the RTL and on the placed database. Flat timing across a hierarchy does
+  not apply, since the block is flat.
 
 Open:
 
-- Clock tree, routing, fill, GDS, and the full `signoff run` with its own
-  scripts (scan-shift simulation of the routed netlist, four-state reset
-  simulation, power ratios, gating share). RTL freeze is not declared.
+- A first clock tree (r05) left 1.08 ns of hold to repair, mostly from
+  3.9 ns of skew, and hold repair did not converge. Global route of that
+  unrepaired tree had no overflow. `flow/cts.tcl` therefore does not complete
+  yet, and `flow/global_route.tcl` has run only on the probe tree.
+- Routing, fill, GDS, and the full `signoff run` with the
+  remaining own scripts (scan-shift simulation of the routed netlist, the
+  power ratios) and the gating share on the routed database. RTL freeze is
+  not declared.
 - The power grid draws Metal5 only over the SRAMs, not across the core as the
   plan says, because pdngen dropped the rails' vias with full-width Metal5
   straps (r04).
@@ -77,7 +87,7 @@ in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make -j2 ci` | the test command: model check, regeneration check of the vectors, `signoff run --only lock,design,bench,coverage,mutants`, flow through placement, floorplan and scan check, `signoff run --early` on the placed database |
+| `make -j2 ci` | the test command: model check, regeneration check of the vectors, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset check, flow through placement, floorplan and scan check, gating share, `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, power grid and placement into `build/flow/` |
 | `make report picture` | timing reports of the placed block in both modes, and its picture |
 | `make model-report` | the flat-fit and 50 Hz figures of the specification |
