@@ -78,6 +78,13 @@ Open:
   warns of conflicting drivers on it before optimization removes it.
 - Seven mutants survive with reasons in r03. Mutants 20 and 92 move timing
   that the specification leaves free.
+- A full-load solve with eight iterations takes 16,122 of 18,432 cycles
+  (12.5% margin), bound by the once-per-sample bank window for its table
+  reads.
+- Placement forms one dense region in the middle of the core, and the lanes
+  are not yet kept beside their banks.
+- The bench takes about 32 s of CPU, most of it in Verilator's handling of
+  the gated clocks.
 
 ## Using the repository
 
