@@ -34,9 +34,12 @@ of the 64 bands (5,120 flops). The planned per-unit figures did not count
 these registers.
 
 The locked limits plan 62,000 cells, and the sign-off size check allows 1.5
-times that (93,000) in the synthesized netlist, buffers and ties aside. This
-netlist holds 92,220, so the check is expected to pass with under 1% to
-spare.
+times that (93,000) in the synthesized netlist, buffers and ties aside.
+``signoff run --only size`` on this netlist passes with 92,602 logic cells,
+0.4% under the bar::
+
+    pass cells: 92602 cells (at most 93000), buffers and ties aside; 62000 planned
+    figures: synth_cells=92612 logic_cells=92602 registers=21037
 
 LANES
 -----

@@ -32,7 +32,7 @@ so every layout, power and sign-off timing target is open.
 | gain ripple, 48.7 Hz tone | filtered by a 20 ms low-pass | 0.10 dB | `make model-report` |
 | mutants | 85% of 30, 70% of 20 | 90%, 80% | r03, `6725eca` |
 | coverage | 90% of lines and branches | 98.8%, 98.4% | `signoff --only coverage`, `b66c965` |
-| cells in the synthesized netlist | 62,000 planned, 93,000 allowed | 92,220 (estimate in the requirements 31,000) | r01 |
+| cells in the synthesized netlist | 62,000 planned, 93,000 allowed | 92,602 logic cells, size check passes (estimate in the requirements 31,000) | r01, `signoff --only size` |
 | starting utilization | 54% | 53.9% | floorplan check, r04b |
 | outline | 1.6:1, from the synthesized area | die 2,947.68 x 1,855.98 um | r01, r04b |
 | flops behind clock gates | at least 90% | 99.44% (20,919 of 21,037), routed figure open | `make gated-share` on r04b |
@@ -72,8 +72,8 @@ Open:
 - The power grid draws Metal5 only over the SRAMs, not across the core as the
   plan says, because pdngen dropped the rails' vias with full-width Metal5
   straps (r04).
-- The block is three times the planned cell count (r01), so the synthesized
-  netlist sits within 1% of the size bar.
+- The block is three times the estimated cell count (r01), so the
+  synthesized netlist sits 0.4% under the size bar.
 - `wdrc_lane` shares one loop variable between always blocks, and Yosys
   warns of conflicting drivers on it before optimization removes it.
 - Seven mutants survive with reasons in r03. Mutants 20 and 92 move timing
