@@ -13,7 +13,7 @@ export TMPDIR := /tmp
 OPENROAD := openroad -no_init -no_splash -exit
 
 .PHONY: all synth floorplan pdn place report check picture early clean \
-	cts global_route report-cts report-global-route \
+	tree cts global_route route report-cts report-global-route \
 	model-check model-report cases generated-check function ci ci-flow ci-function
 
 all: place
@@ -24,8 +24,10 @@ pdn: $(BUILD_DIR)/pdn.odb
 place: $(BUILD_DIR)/place.odb
 report: $(BUILD_DIR)/place_func.rpt $(BUILD_DIR)/place_shift.rpt
 picture: $(BUILD_DIR)/place.png
+tree: $(BUILD_DIR)/tree.odb
 cts: $(BUILD_DIR)/cts.odb
 global_route: $(BUILD_DIR)/global_route.odb
+route: $(BUILD_DIR)/final.odb
 report-cts: $(BUILD_DIR)/cts_func.rpt $(BUILD_DIR)/cts_shift.rpt
 report-global-route: $(BUILD_DIR)/global_route_func.rpt $(BUILD_DIR)/global_route_shift.rpt
 
@@ -51,13 +53,20 @@ $(BUILD_DIR)/place_%.rpt: $(BUILD_DIR)/place.odb flow/report.tcl constraints/%.s
 $(BUILD_DIR)/place.png: $(BUILD_DIR)/place.odb flow/picture.py
 	$(PYTHON_EXE) flow/picture.py $(BUILD_DIR)/place.def $@
 
-$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/cts.tcl flow/kit.tcl flow/parasitics.tcl \
+$(BUILD_DIR)/tree.odb: $(BUILD_DIR)/place.odb flow/tree.tcl flow/clock_balance.tcl flow/kit.tcl flow/parasitics.tcl \
+		$(SDC_FILE) constraints/dijon_wdrc.sdc
+	$(OPENROAD) -log $(BUILD_DIR)/tree.log flow/tree.tcl
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/tree.odb flow/cts.tcl flow/hold_fix.tcl flow/kit.tcl flow/parasitics.tcl \
 		$(SDC_FILE) constraints/dijon_wdrc.sdc
 	$(OPENROAD) -log $(BUILD_DIR)/cts.log flow/cts.tcl
 
 $(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb flow/global_route.tcl flow/kit.tcl flow/parasitics.tcl \
 		$(SDC_FILE) constraints/dijon_wdrc.sdc
 	$(OPENROAD) -log $(BUILD_DIR)/global_route.log flow/global_route.tcl
+
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def &: $(BUILD_DIR)/global_route.odb flow/route.tcl flow/kit.tcl
+	$(OPENROAD) -log $(BUILD_DIR)/route.log flow/route.tcl
 
 $(BUILD_DIR)/cts_%.rpt: $(BUILD_DIR)/cts.odb flow/report_corners.tcl constraints/%.sdc constraints/dijon_wdrc.sdc
 	REPORT_DB=$< REPORT_SDC=constraints/$*.sdc REPORT_FILE=$@ $(OPENROAD) -log $(BUILD_DIR)/cts_$*.log flow/report_corners.tcl
@@ -137,3 +146,32 @@ reset-xcheck: tests/reset_xcheck/dijon_wdrc_xcheck.v $(RTL_FILES)
 
 gated-share: $(GATED_DB) flow/gated_share.tcl flow/kit.tcl
 	GATED_DB=$< GATED_SHARE_MIN=$(GATED_SHARE_MIN) $(OPENROAD) flow/gated_share.tcl
+
+# HAND-OFF
+VIEWS_DIR ?= build/views
+VIEWS_SDC ?= constraints/func.sdc
+KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/, \
+	RM_IHPSG13_1P_512x64_c2_bm_bist.gds RM_IHPSG13_1P_512x32_c2_bm_bist.gds)
+SESSION_VIEWS := $(addprefix $(VIEWS_DIR)/dijon_wdrc, .lef .v _power.v _slow.spef _fast.spef .sdc)
+
+.PHONY: gds views
+
+gds: $(BUILD_DIR)/final.gds
+views: $(SESSION_VIEWS) $(VIEWS_DIR)/dijon_wdrc_slow.lib $(VIEWS_DIR)/dijon_wdrc_fast.lib
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def flow/gds.py $(KIT_GDS)
+	$(PYTHON_EXE) flow/gds.py $< $@ $(KIT_GDS)
+
+$(VIEWS_DIR):
+	mkdir -p $@
+
+$(SESSION_VIEWS) &: $(BUILD_DIR)/final.odb flow/views.tcl flow/kit.tcl $(VIEWS_SDC) constraints/dijon_wdrc.sdc \
+		| $(VIEWS_DIR)
+	VIEWS_DB=$< VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_SDC) $(OPENROAD) -log $(VIEWS_DIR)/views.log flow/views.tcl
+
+# Each corner's timing model comes from a session of its own.
+$(VIEWS_DIR)/dijon_wdrc_%.lib: $(VIEWS_DIR)/dijon_wdrc_%.spef $(BUILD_DIR)/final.odb flow/views.tcl \
+		flow/kit_corner.tcl $(VIEWS_SDC) constraints/dijon_wdrc.sdc
+	KIT_CORNER=$* VIEWS_DB=$(BUILD_DIR)/final.odb VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_SDC) \
+		$(OPENROAD) -log $(VIEWS_DIR)/dijon_wdrc_$*_lib.log flow/views.tcl

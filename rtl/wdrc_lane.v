@@ -55,7 +55,9 @@ module wdrc_lane #(
     localparam [1:0] DEST_SYNTH = 2'd2;
     localparam [1:0] DEST_SPREAD = 2'd3;
 
-    integer n;
+    integer entry_index;
+    integer class_index;
+    integer flag_index;
 
     // UNGATED CONTROL
     // phase_q gives lane A the even and lane B the odd bank32 cycles. All lanes
@@ -298,9 +300,9 @@ module wdrc_lane #(
             fetch_valid <= 3'd0;
             fetch_half <= 3'd0;
             fetch_last <= 3'd0;
-            for (n = 0; n < 3; n = n + 1) begin
-                fetch_entry[n] <= 2'd0;
-                fetch_band[n] <= 3'd0;
+            for (entry_index = 0; entry_index < 3; entry_index = entry_index + 1) begin
+                fetch_entry[entry_index] <= 2'd0;
+                fetch_band[entry_index] <= 3'd0;
             end
             lane_ready <= 1'b1;
             lane_idle <= 1'b1;
@@ -329,9 +331,9 @@ module wdrc_lane #(
             fetch_last <= {fetch_last[1:0], fetch_final};
             fetch_entry[0] <= queue_head;
             fetch_band[0] <= fetch_now;
-            for (n = 1; n < 3; n = n + 1) begin
-                fetch_entry[n] <= fetch_entry[n-1];
-                fetch_band[n] <= fetch_band[n-1];
+            for (entry_index = 1; entry_index < 3; entry_index = entry_index + 1) begin
+                fetch_entry[entry_index] <= fetch_entry[entry_index-1];
+                fetch_band[entry_index] <= fetch_band[entry_index-1];
             end
             lane_ready <= count_next <= 3'd3;
             lane_idle <= count_next == 3'd0 && !enqueue && !(|fetch_valid) && !spread_flight;
@@ -376,14 +378,14 @@ module wdrc_lane #(
 
     always @(posedge clk_class or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            for (n = 0; n < 8; n = n + 1)
-                level_class[n] <= 2'd0;
+            for (class_index = 0; class_index < 8; class_index = class_index + 1)
+                level_class[class_index] <= 2'd0;
         end else begin
-            for (n = 0; n < 8; n = n + 1) begin
+            for (class_index = 0; class_index < 8; class_index = class_index + 1) begin
                 if (restart_q)
-                    level_class[n] <= 2'd0;
-                else if (class_band[2:0] == n[2:0])
-                    level_class[n] <= class_value;
+                    level_class[class_index] <= 2'd0;
+                else if (class_band[2:0] == class_index[2:0])
+                    level_class[class_index] <= class_value;
             end
         end
     end
@@ -733,15 +735,15 @@ module wdrc_lane #(
             spread_cleared <= 8'hFF;
             psum_cleared <= 1'b1;
         end else begin
-            for (n = 0; n < 8; n = n + 1) begin
-                if (restart_q || (energy_clear_hit && acc_select[2:0] == n[2:0]))
-                    energy_cleared[n] <= 1'b1;
-                else if (a_energy && m2_index == n[2:0])
-                    energy_cleared[n] <= 1'b0;
+            for (flag_index = 0; flag_index < 8; flag_index = flag_index + 1) begin
+                if (restart_q || (energy_clear_hit && acc_select[2:0] == flag_index[2:0]))
+                    energy_cleared[flag_index] <= 1'b1;
+                else if (a_energy && m2_index == flag_index[2:0])
+                    energy_cleared[flag_index] <= 1'b0;
                 if (restart_q || spread_clear)
-                    spread_cleared[n] <= 1'b1;
-                else if (a_spread && m2_index == n[2:0])
-                    spread_cleared[n] <= 1'b0;
+                    spread_cleared[flag_index] <= 1'b1;
+                else if (a_spread && m2_index == flag_index[2:0])
+                    spread_cleared[flag_index] <= 1'b0;
             end
             if (restart_q || pass_begin)
                 psum_cleared <= 1'b1;

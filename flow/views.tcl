@@ -1,0 +1,68 @@
+read_db $::env(VIEWS_DB)
+set views $::env(VIEWS_DIR)
+set design dijon_wdrc
+set block [ord::get_db_block]
+
+# TIMING MODEL
+# Each corner's model is written in a session that loads that corner alone.
+# With both corners loaded, the fast model took its clock-to-output from the
+# slow corner, which hides hold misses at the top level.
+if {[info exists ::env(KIT_CORNER)]} {
+    set corner $::env(KIT_CORNER)
+    source $::env(FLOW_DIR)/kit_corner.tcl
+    read_spef $views/${design}_$corner.spef
+    set ::clock_tree_built 1
+    read_sdc $::env(VIEWS_SDC)
+    write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+    exit
+}
+source $::env(FLOW_DIR)/kit.tcl
+
+# ABSTRACT
+# The supply pins are the TopMetal1 straps of the power grid.
+foreach name {VDD VSS} {
+    set layers {}
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL"} {
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                lappend layers [[$box getTechLayer] getName]
+            }
+        }
+    }
+    if {"TopMetal1" ni $layers} {
+        error "supply $name has no pin on TopMetal1"
+    }
+}
+write_abstract_lef -bloat_occupied_layers $views/$design.lef
+
+# NETLISTS
+write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_*} $views/$design.v
+write_verilog -include_pwr_gnd $views/${design}_power.v
+
+# PARASITICS
+# Extraction sees only detailed wires, and a signal net without them would
+# leave the SPEF without complaint, so any such net stops the views.
+set open 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+        incr open
+    }
+}
+if {$open} {
+    error "$open signal nets have no detailed routing"
+}
+
+# The kit's OpenRCX rules hold one nominal model, so both corners carry the
+# same parasitics.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+foreach corner {slow fast} {
+    write_spef $views/${design}_$corner.spef
+    read_spef -corner $corner $views/${design}_$corner.spef
+}
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc $::env(VIEWS_SDC)
+write_sdc -no_timestamp $views/$design.sdc
