@@ -61,7 +61,7 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/tree.odb flow/cts.tcl flow/hold_fix.tcl flow/
 		$(SDC_FILE) constraints/dijon_wdrc.sdc
 	$(OPENROAD) -log $(BUILD_DIR)/cts.log flow/cts.tcl
 
-$(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb flow/global_route.tcl flow/kit.tcl flow/parasitics.tcl \
+$(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb flow/global_route.tcl flow/hold_fix.tcl flow/kit.tcl flow/parasitics.tcl \
 		$(SDC_FILE) constraints/dijon_wdrc.sdc
 	$(OPENROAD) -log $(BUILD_DIR)/global_route.log flow/global_route.tcl
 
@@ -175,3 +175,99 @@ $(VIEWS_DIR)/dijon_wdrc_%.lib: $(VIEWS_DIR)/dijon_wdrc_%.spef $(BUILD_DIR)/final
 		flow/kit_corner.tcl $(VIEWS_SDC) constraints/dijon_wdrc.sdc
 	KIT_CORNER=$* VIEWS_DB=$(BUILD_DIR)/final.odb VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_SDC) \
 		$(OPENROAD) -log $(VIEWS_DIR)/dijon_wdrc_$*_lib.log flow/views.tcl
+
+# GATE-LEVEL MODELS
+# Functional models of every cell of the standard-cell Liberty for
+# Verilator and Icarus, with the clock gates written by hand. The SRAMs use
+# the kit's own models with FUNCTIONAL defined.
+GATE_MODELS_DIR ?= build/gate_models
+GATE_MODELS := $(GATE_MODELS_DIR)/sg13g2_stdcell.v
+GATE_SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
+	RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_512x32_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+GATE_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+.PHONY: gate-models gate-models-check scan-flush scan-flush-bad
+
+gate-models: $(GATE_MODELS)
+
+# The latch of each clock gate is intended, so its warning is not shown.
+$(GATE_MODELS): flow/gate_models.tcl tests/gate_models/sg13g2_lgcp_1.v tests/gate_models/sg13g2_slgcp_1.v
+	mkdir -p $(GATE_MODELS_DIR)
+	GATE_MODELS_DIR=$(GATE_MODELS_DIR) yosys -q -w 'Latch inferred for signal' -l $(GATE_MODELS_DIR)/gate_models.log \
+		-c flow/gate_models.tcl
+
+gate-models-check: $(GATE_MODELS) tests/gate_models/check_models.py
+	$(PYTHON_EXE) tests/gate_models/check_models.py --models $(GATE_MODELS) --liberty $(GATE_LIBERTY) \
+		--kit $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog --work $(GATE_MODELS_DIR)/check
+
+# SCAN SHIFT SIMULATION
+# The flush checks the database as it stands. It never asks the flow rules
+# to rebuild it, so it may run beside a flow run, and it writes the netlist
+# afresh each time, which takes seconds.
+SCAN_DB ?= build/flow/final.odb
+SCAN_DIR ?= build/scan_flush
+SCAN_REPORT ?= $(BUILD_DIR)/scan_chains.rpt
+SCAN_SIMULATOR ?= verilator
+SCAN_DAMAGE ?= swap
+SCAN_NETLIST := $(SCAN_DIR)/dijon_wdrc.v
+SCAN_FLUSH := $(PYTHON_EXE) tests/scan_flush/scan_flush.py --report $(SCAN_REPORT) --simulator $(SCAN_SIMULATOR) \
+	--threads $(THREADS) --models $(GATE_MODELS) $(GATE_SRAM_MODELS)
+
+.PHONY: scan-netlist
+
+scan-netlist:
+	test -f $(SCAN_DB) || { echo "FAIL scan_flush: cannot run: $(SCAN_DB) does not exist"; exit 1; }
+	mkdir -p $(SCAN_DIR)
+	SCAN_DB=$(SCAN_DB) SCAN_NETLIST=$(SCAN_NETLIST) $(OPENROAD) -log $(SCAN_DIR)/write_netlist.log \
+		tests/scan_flush/write_netlist.tcl
+
+scan-flush: scan-netlist $(GATE_MODELS)
+	rm -f $(SCAN_DIR)/good/scan_flush.log
+	$(SCAN_FLUSH) --netlist $(SCAN_NETLIST) --work $(SCAN_DIR)/good
+	grep -q '^PASS scan_flush' $(SCAN_DIR)/good/scan_flush.log
+
+# The damaged copy must fail in simulation on the chains it damaged, with
+# exit code 1. Exit code 2 means that the flush could not run, which proves
+# nothing.
+scan-flush-bad: scan-netlist $(GATE_MODELS)
+	rm -f $(SCAN_DIR)/bad_$(SCAN_DAMAGE)/scan_flush.log
+	$(PYTHON_EXE) tests/scan_flush/damage.py --mode $(SCAN_DAMAGE) --netlist $(SCAN_NETLIST) \
+		--out $(SCAN_DIR)/damaged_$(SCAN_DAMAGE).v --models $(GATE_MODELS) $(GATE_SRAM_MODELS)
+	$(SCAN_FLUSH) --netlist $(SCAN_DIR)/damaged_$(SCAN_DAMAGE).v --work $(SCAN_DIR)/bad_$(SCAN_DAMAGE); \
+		test $$? -eq 1
+	grep -q '^FAIL scan_flush: [0-9]* of 8 chains' $(SCAN_DIR)/bad_$(SCAN_DAMAGE)/scan_flush.log
+	for chain in $$(cat $(SCAN_DIR)/damaged_$(SCAN_DAMAGE).v.chains); do \
+		grep -q "^FAIL chain $$chain: .* run: " $(SCAN_DIR)/bad_$(SCAN_DAMAGE)/scan_flush.log || \
+			{ echo "chain $$chain was damaged but the simulation did not fail it"; exit 1; }; \
+	done
+	@echo "PASS scan_flush_bad: the damaged copy ($(SCAN_DAMAGE)) fails as it should"
+
+# SIGN-OFF
+# The command judges the routed block, and the project's own checks follow.
+# A miss of an own check counts only where signoff/pending does not list it.
+OWN_CHECKS := reset-xcheck scan-flush power gated-share-final check-final
+OWN_DIR ?= build/own
+
+.PHONY: signoff gated-share-final check-final
+
+gated-share-final: $(BUILD_DIR)/final.odb flow/gated_share.tcl flow/kit.tcl
+	GATED_DB=$< GATED_SHARE_MIN=$(GATED_SHARE_MIN) $(OPENROAD) flow/gated_share.tcl
+
+check-final: $(BUILD_DIR)/final.odb flow/check_floorplan.tcl flow/netlist_walk.tcl
+	CHECK_DB=$< $(OPENROAD) flow/check_floorplan.tcl
+
+signoff: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds views
+	mkdir -p $(OWN_DIR)
+	status=0; \
+	signoff run signoff/dijon_wdrc.toml || status=1; \
+	for check in $(OWN_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check > $(OWN_DIR)/$$check.log 2>&1; then \
+			echo "PASS  $$check"; \
+		elif grep -q "^$$check " signoff/pending 2>/dev/null; then \
+			echo "OPEN  $$check, listed in signoff/pending ($(OWN_DIR)/$$check.log)"; \
+		else \
+			echo "FAIL  $$check ($(OWN_DIR)/$$check.log)"; \
+			status=1; \
+		fi; \
+	done; \
+	exit $$status

@@ -63,9 +63,13 @@ if {$found eq "NULL"} {
     result start_utilization [expr {abs($planned - $target) < 0.005}] \
         [format "%.3f at the floorplan, target %.2f" $planned $target]
 }
+# Fill cells are left out, so the same check serves the routed block.
 set placed_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master isFiller]} {
+        continue
+    }
     set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {$placed_area / ($core_width * $core_height)}]

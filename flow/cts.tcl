@@ -17,6 +17,7 @@ set_propagated_clock [all_clocks]
 repair_timing -setup -repair_tns 100
 set cells_before [llength [[ord::get_db_block] getInsts]]
 set ::env(HOLD_MARGIN) 0.05
+set ::env(HOLD_PARASITICS) placement
 source $::env(FLOW_DIR)/hold_fix.tcl
 set hold_buffers [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
 

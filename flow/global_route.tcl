@@ -35,7 +35,9 @@ report_tns -min >> $file
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 0.05
+set ::env(HOLD_MARGIN) 0.05
+set ::env(HOLD_PARASITICS) global_routing
+source $::env(FLOW_DIR)/hold_fix.tcl
 detailed_placement
 global_route -end_incremental
 

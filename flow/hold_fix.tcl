@@ -5,6 +5,7 @@
 # that end there.
 
 set hold_margin [expr {$::env(HOLD_MARGIN) * 1e-9}]
+set hold_parasitics $::env(HOLD_PARASITICS)
 set hold_setup_margin 0.1e-9
 set hold_cell sg13g2_dlygate4sd3_1
 set hold_cell_slow 0.70e-9
@@ -12,6 +13,9 @@ set hold_cell_fast 0.30e-9
 set hold_short_cell sg13g2_dlygate4sd1_1
 set hold_short_slow 0.27e-9
 set hold_short_fast 0.12e-9
+set hold_driver sg13g2_buf_4
+set hold_driver_slow 0.15e-9
+set hold_driver_fast 0.08e-9
 set hold_block [ord::get_db_block]
 set hold_dbu [$hold_block getDbUnitsPerMicron]
 
@@ -27,7 +31,7 @@ proc hold_slacks {corner} {
 # ROUNDS
 set hold_count 0
 foreach round {1 2 3} {
-    estimate_parasitics -placement
+    estimate_parasitics -$hold_parasitics
     set slow [hold_slacks slow]
     set fast [hold_slacks fast]
     set pins [lsort -unique [concat [dict keys $slow] [dict keys $fast]]]
@@ -42,10 +46,21 @@ foreach round {1 2 3} {
         set need_fast [expr {[dict exists $fast $name] ? $hold_margin - [dict get $fast $name] : 0.0}]
         set room [expr {[get_property $pin slack_max] - $hold_setup_margin}]
 
-        # long cells for the bulk, then short ones, never past the setup room
-        set chain {}
+        # A macro pin lies 30 um or more from the nearest row, past the
+        # halo, so its chain ends in a buffer that drives the wire.
+        set iterm [sta::sta_to_db_pin $pin]
+        set inst [$iterm getInst]
+        set last {}
         set delay_slow 0.0
         set delay_fast 0.0
+        if {[[$inst getMaster] isBlock]} {
+            set last $hold_driver
+            set delay_slow $hold_driver_slow
+            set delay_fast $hold_driver_fast
+        }
+
+        # long cells for the bulk, then short ones, never past the setup room
+        set chain {}
         foreach {cell step_slow step_fast} [list $hold_cell $hold_cell_slow $hold_cell_fast \
                 $hold_short_cell $hold_short_slow $hold_short_fast] {
             while {($delay_slow < $need_slow || $delay_fast < $need_fast) &&
@@ -61,9 +76,11 @@ foreach round {1 2 3} {
             incr short
         }
 
-        set inst [[sta::sta_to_db_pin $pin] getInst]
-        lassign [$inst getLocation] x y
-        foreach cell $chain {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [$inst getLocation] x y
+        }
+        foreach cell [concat $chain $last] {
             insert_buffer -buffer_cell $cell -load_pins $pin \
                 -location [list [expr {double($x) / $hold_dbu}] [expr {double($y) / $hold_dbu}]] \
                 -buffer_name hold_[incr hold_count] -net_name hold_[set hold_count]_net

@@ -19,6 +19,7 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
     -apply_ndr none -dont_use_dummy_load
 estimate_parasitics -placement
 repair_clock_nets
+source $::env(FLOW_DIR)/clock_fanout.tcl
 detailed_placement
 
 # LATENCY BALANCE
