@@ -13,7 +13,7 @@ export TMPDIR := /tmp
 OPENROAD := openroad -no_init -no_splash -exit
 
 .PHONY: all synth floorplan pdn place report check picture early clean \
-	tree cts global_route route report-cts report-global-route \
+	tree cts global_route route eco report-cts report-global-route \
 	model-check model-report cases generated-check function ci ci-flow ci-function
 
 all: place
@@ -27,7 +27,8 @@ picture: $(BUILD_DIR)/place.png
 tree: $(BUILD_DIR)/tree.odb
 cts: $(BUILD_DIR)/cts.odb
 global_route: $(BUILD_DIR)/global_route.odb
-route: $(BUILD_DIR)/final.odb
+route: $(BUILD_DIR)/route.odb
+eco: $(BUILD_DIR)/final.odb
 report-cts: $(BUILD_DIR)/cts_func.rpt $(BUILD_DIR)/cts_shift.rpt
 report-global-route: $(BUILD_DIR)/global_route_func.rpt $(BUILD_DIR)/global_route_shift.rpt
 
@@ -57,16 +58,32 @@ $(BUILD_DIR)/tree.odb: $(BUILD_DIR)/place.odb flow/tree.tcl flow/clock_balance.t
 		$(SDC_FILE) constraints/dijon_wdrc.sdc
 	$(OPENROAD) -log $(BUILD_DIR)/tree.log flow/tree.tcl
 
-$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/tree.odb flow/cts.tcl flow/hold_fix.tcl flow/kit.tcl flow/parasitics.tcl \
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/tree.odb flow/cts.tcl flow/hold_fix.tcl flow/hold_chain.tcl flow/kit.tcl flow/parasitics.tcl \
 		$(SDC_FILE) constraints/dijon_wdrc.sdc
 	$(OPENROAD) -log $(BUILD_DIR)/cts.log flow/cts.tcl
 
-$(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb flow/global_route.tcl flow/hold_fix.tcl flow/kit.tcl flow/parasitics.tcl \
+$(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb flow/global_route.tcl flow/hold_fix.tcl flow/hold_chain.tcl flow/kit.tcl flow/parasitics.tcl \
 		$(SDC_FILE) constraints/dijon_wdrc.sdc
 	$(OPENROAD) -log $(BUILD_DIR)/global_route.log flow/global_route.tcl
 
-$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def &: $(BUILD_DIR)/global_route.odb flow/route.tcl flow/kit.tcl
+$(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef &: $(BUILD_DIR)/global_route.odb flow/route.tcl flow/kit.tcl
 	$(OPENROAD) -log $(BUILD_DIR)/route.log flow/route.tcl
+
+# ECO
+# Hold is checked on the extracted block in each mode, and the misses of
+# both modes are mended in one round of chains and incremental routing.
+ECO_HOLD_MARGIN ?= 0.03
+
+$(BUILD_DIR)/eco_holds_%.txt: $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef flow/eco_holds.tcl flow/kit.tcl \
+		constraints/%.sdc constraints/dijon_wdrc.sdc
+	ECO_SDC=constraints/$*.sdc ECO_HOLDS=$@ HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		$(OPENROAD) -log $(BUILD_DIR)/eco_holds_$*.log flow/eco_holds.tcl
+
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def &: $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef \
+		$(BUILD_DIR)/eco_holds_func.txt $(BUILD_DIR)/eco_holds_shift.txt flow/eco.tcl flow/hold_chain.tcl \
+		flow/kit.tcl $(SDC_FILE) constraints/dijon_wdrc.sdc
+	ECO_HOLDS="$(BUILD_DIR)/eco_holds_func.txt $(BUILD_DIR)/eco_holds_shift.txt" HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		$(OPENROAD) -log $(BUILD_DIR)/eco.log flow/eco.tcl
 
 $(BUILD_DIR)/cts_%.rpt: $(BUILD_DIR)/cts.odb flow/report_corners.tcl constraints/%.sdc constraints/dijon_wdrc.sdc
 	REPORT_DB=$< REPORT_SDC=constraints/$*.sdc REPORT_FILE=$@ $(OPENROAD) -log $(BUILD_DIR)/cts_$*.log flow/report_corners.tcl

@@ -444,6 +444,31 @@ crossings' wake logic and the ring's forwarding registers are clocked. SRAMs
 are deselected and their clocks gated. At least 90% of the flops sit behind a
 gate.
 
+Clock tree
+~~~~~~~~~~
+
+The tree builder gives every gated net a tree of its own behind its gate,
+with leaf clusters of eight sinks at most and a buffer every 200 um, and adds
+no latency balancing. Root buffers that would drive more than eight sinks
+have their sinks split into groups of eight behind buffers of their own, since
+the kit's fanout limit of 8 holds on clock nets too.
+
+A register behind two gates then arrives up to 2.8 ns after an ungated one.
+The flow balances this by delaying early branches to the latest register of
+each clock. Delay cells go in at the highest pin whose whole subtree is early
+by the same amount, and behind the gate where that pin is a gate's clock
+input, so that a closed gate also stops them. At the slow corner, ``clk``
+registers then arrive between 4.46 and 4.92 ns and ``ring_clk`` registers
+between 2.26 and 2.40 ns, so the port registers sit within 300 ps of the mean
+arrival that the port budgets count from.
+
+SRAM clock pins are kept out of the balance. Each SRAM clock arrives 0.1 to
+0.7 ns ahead of its capture registers at the slow corner, which adds to the
+6.7 ns read path's slack and to the hold margin of the SRAM inputs. The inputs still need up to
+1.05 ns of hold at the slow corner, which delay chains at the pins provide.
+Hold elsewhere is mended the same way, one chain per endpoint, held to the
+endpoint's setup slack.
+
 DFT
 ---
 

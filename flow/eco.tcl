@@ -1,0 +1,77 @@
+read_db $::env(OUT_DIR)/route.odb
+source $::env(FLOW_DIR)/kit.tcl
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(OUT_DIR)/route.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(FLOW_DIR)/hold_chain.tcl
+
+# HOLD NEEDS
+# The flow's constraints give the shift paths no hold check at the scan
+# inputs, so the heads of the chains come from the shift mode's list. Each
+# pin takes the largest need of any mode and corner.
+set margin [expr {$::env(HOLD_MARGIN) * 1e-9}]
+set needs [dict create]
+foreach list $::env(ECO_HOLDS) {
+    set file [open $list]
+    foreach line [split [string trim [read $file]] "\n"] {
+        lassign $line corner name slack
+        set need [expr {$margin - $slack}]
+        if {![dict exists $needs $name $corner] || [dict get $needs $name $corner] < $need} {
+            dict set needs $name $corner $need
+        }
+    }
+    close $file
+}
+
+# CHAINS
+# The placed cells are locked, so that legalization moves only the new ones
+# and no other wire loses its pin.
+remove_fillers
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+global_route -start_incremental
+set block [ord::get_db_block]
+set placed {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend placed $inst
+    }
+}
+set touched {}
+set added 0
+set short 0
+dict for {name corners} $needs {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+        continue
+    }
+    set need_slow [expr {[dict exists $corners slow] ? [dict get $corners slow] : 0.0}]
+    set need_fast [expr {[dict exists $corners fast] ? [dict get $corners fast] : 0.0}]
+    lassign [hold_chain $pin $need_slow $need_fast] cells missing
+    lappend touched {*}[hold_insert $pin $cells]
+    incr added [llength $cells]
+    incr short $missing
+}
+puts "hold repair on the routed block: [dict size $needs] endpoints, $added cells, $short short of setup room"
+detailed_placement
+foreach inst $placed {
+    $inst setPlacementStatus PLACED
+}
+
+# Wires of the nets whose pins moved are routed again.
+foreach net [lsort -unique $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(OUT_DIR)/eco_drc.rpt -output_maze $::env(OUT_DIR)/eco_maze.log -verbose 1
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_antennas -report_file $::env(OUT_DIR)/eco_antenna.rpt
+
+write_db $::env(OUT_DIR)/final.odb
+write_def $::env(OUT_DIR)/final.def
