@@ -2,9 +2,14 @@ include = "signoff/dijon_wdrc.limits.toml"
 design = "design.json"
 patience = 4
 
+# The routed block is judged; stage = "place" and the like serve while the
+# layout is still being built.
+[vars]
+stage = "final"
+
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
+odb = "build/flow/$stage.odb"
 gds = "build/flow/final.gds"
 
 # MODES
@@ -41,3 +46,50 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement, so the RTL's scan outputs are tied low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.compute_link_up_reg", "u_reply_fifo.read_gray[*]_reg", "u_reply_fifo.write_gray[*]_reg", "u_request_fifo.read_gray[*]_reg", "u_request_fifo.write_gray[*]_reg", "u_ring.link_ack_reg"]
+reason = "Gray-coded FIFO pointers and the link handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_compute_reset_sync.sync_first_reg"]
+reason = "compute reset, synchronized on assertion and release"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.sync_first_reg"]
+reason = "ring reset, synchronized on assertion and release"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_reset_sync.core_stage_reg"]
+reason = "the synchronized ring reset reaches the compute domain only through u_regs.u_ring_up_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_compute_reset_sync.core_stage_reg"]
+to = ["u_ring.u_compute_capture.stage1_reg", "u_ring.u_compute_capture.stage2_reg"]
+reason = "the compute reset clears the ring domain's capture synchronizer, whose second stage removes the metastability of the clear's release"
+
+[[crossing]]
+scheme = "other"
+from = ["u_compute_reset_sync.core_stage_reg"]
+to = ["u_ring.link_ack_reg"]
+reason = "every compute reset clears the link acknowledge, which only u_regs.u_ack_sync reads, so a release near a ring_clk edge is resolved by that synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_request_fifo.entry*[*]_reg"]
+reason = "ring-to-compute FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reply_fifo.entry*[*]_reg"]
+reason = "compute-to-ring FIFO words, read only once the synchronized write pointer shows them written"
