@@ -4,6 +4,8 @@ THREADS ?= 4
 BUILD_DIR ?= build/flow
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 SDC_FILE ?= constraints/flow.sdc
+SIGNOFF_STAGE ?= final
+SIGNOFF_DB := $(BUILD_DIR)/$(SIGNOFF_STAGE).odb
 
 export PDK_ROOT THREADS RTL_FILES SDC_FILE
 export OUT_DIR := $(BUILD_DIR)
@@ -174,23 +176,26 @@ SESSION_VIEWS := $(addprefix $(VIEWS_DIR)/dijon_wdrc, .lef .v _power.v _slow.spe
 
 .PHONY: gds views
 
-gds: $(BUILD_DIR)/final.gds
+gds: $(BUILD_DIR)/$(SIGNOFF_STAGE).gds
 views: $(SESSION_VIEWS) $(VIEWS_DIR)/dijon_wdrc_slow.lib $(VIEWS_DIR)/dijon_wdrc_fast.lib
 
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def flow/gds.py $(KIT_GDS)
+$(BUILD_DIR)/%.gds: $(BUILD_DIR)/%.def flow/gds.py $(KIT_GDS)
 	$(PYTHON_EXE) flow/gds.py $< $@ $(KIT_GDS)
+
+$(BUILD_DIR)/route.def: $(BUILD_DIR)/route.odb
+	printf 'read_db %s\nwrite_def %s\n' $< $@ | $(OPENROAD) -log $(BUILD_DIR)/route_def.log /dev/stdin
 
 $(VIEWS_DIR):
 	mkdir -p $@
 
-$(SESSION_VIEWS) &: $(BUILD_DIR)/final.odb flow/views.tcl flow/kit.tcl $(VIEWS_SDC) constraints/dijon_wdrc.sdc \
+$(SESSION_VIEWS) &: $(SIGNOFF_DB) flow/views.tcl flow/kit.tcl $(VIEWS_SDC) constraints/dijon_wdrc.sdc \
 		| $(VIEWS_DIR)
 	VIEWS_DB=$< VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_SDC) $(OPENROAD) -log $(VIEWS_DIR)/views.log flow/views.tcl
 
 # Each corner's timing model comes from a session of its own.
-$(VIEWS_DIR)/dijon_wdrc_%.lib: $(VIEWS_DIR)/dijon_wdrc_%.spef $(BUILD_DIR)/final.odb flow/views.tcl \
+$(VIEWS_DIR)/dijon_wdrc_%.lib: $(VIEWS_DIR)/dijon_wdrc_%.spef $(SIGNOFF_DB) flow/views.tcl \
 		flow/kit_corner.tcl $(VIEWS_SDC) constraints/dijon_wdrc.sdc
-	KIT_CORNER=$* VIEWS_DB=$(BUILD_DIR)/final.odb VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_SDC) \
+	KIT_CORNER=$* VIEWS_DB=$(SIGNOFF_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_SDC) \
 		$(OPENROAD) -log $(VIEWS_DIR)/dijon_wdrc_$*_lib.log flow/views.tcl
 
 # GATE-LEVEL MODELS
@@ -221,7 +226,7 @@ gate-models-check: $(GATE_MODELS) tests/gate_models/check_models.py
 # The flush checks the database as it stands. It never asks the flow rules
 # to rebuild it, so it may run beside a flow run, and it writes the netlist
 # afresh each time, which takes seconds.
-SCAN_DB ?= build/flow/final.odb
+SCAN_DB ?= $(SIGNOFF_DB)
 SCAN_DIR ?= build/scan_flush
 SCAN_REPORT ?= $(BUILD_DIR)/scan_chains.rpt
 SCAN_SIMULATOR ?= verilator
@@ -259,6 +264,114 @@ scan-flush-bad: scan-netlist $(GATE_MODELS)
 	done
 	@echo "PASS scan_flush_bad: the damaged copy ($(SCAN_DAMAGE)) fails as it should"
 
+# POWER
+# Standard-cell power at full, half and idle load, from the activity of the
+# bench's runs on the layout's netlist. The RTL runs give each window, which
+# the netlist runs must print again.
+
+POWER_DB ?= $(SIGNOFF_DB)
+POWER_SPEF ?= $(VIEWS_DIR)/dijon_wdrc_slow.spef
+POWER_DIR ?= build/power
+POWER_SDC ?= constraints/func.sdc
+POWER_IDLE_MAX_PCT ?= 15
+POWER_HALF_MAX_PCT ?= 60
+POWER_ANNOTATED_MIN_PCT ?= 95
+POWER_JOBS ?= 4
+
+POWER_RUNS := workload half_load idle
+POWER_WINDOW_workload := traffic
+POWER_WINDOW_half_load := traffic
+POWER_WINDOW_idle := idle
+POWER_MODELS := $(POWER_DIR)/models/sg13g2_stdcell.v
+POWER_SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
+	RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_512x32_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+POWER_VERILATOR := TMPDIR=/tmp verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	-Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --cc --exe --prefix Vbench \
+	--top-module dijon_wdrc_tb -o bench --x-initial unique --x-assign unique --output-groups 4 \
+	--output-split-cfuncs 1000 -Itb
+POWER_MAKE := make -s -f Vbench.mk -j $(POWER_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE=
+POWER_RUN_ARGS := +verilator+seed+1 +period_ns=8.333
+POWER_ENV = THREADS=$(THREADS) PDK_ROOT=$(PDK_ROOT) FLOW_DIR=flow POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) \
+	POWER_SDC=$(POWER_SDC) POWER_SCOPE=dijon_wdrc_tb/dut POWER_IDLE_MAX_PCT=$(POWER_IDLE_MAX_PCT) \
+	POWER_HALF_MAX_PCT=$(POWER_HALF_MAX_PCT) POWER_ANNOTATED_MIN_PCT=$(POWER_ANNOTATED_MIN_PCT)
+POWER_FILES = POWER_FULL_SAIF=$(POWER_DIR)/workload.saif POWER_HALF_SAIF=$(POWER_DIR)/half_load.saif \
+	POWER_IDLE_SAIF=$(POWER_DIR)/idle.saif
+
+.PHONY: power power-check-fails
+
+power: $(addprefix $(POWER_DIR)/, $(addsuffix .saif, $(POWER_RUNS))) flow/power.tcl $(POWER_SPEF)
+	$(POWER_ENV) $(POWER_FILES) POWER_REPORT=$(POWER_DIR)/power.rpt \
+		$(OPENROAD) -log $(POWER_DIR)/power.log flow/power.tcl
+
+# CELL MODELS
+$(POWER_MODELS): flow/gate_models.tcl $(wildcard tests/gate_models/*.v)
+	mkdir -p $(@D)
+	GATE_MODELS_DIR=$(@D) PDK_ROOT=$(PDK_ROOT) TMPDIR=/tmp yosys -q -l $(@D)/gate_models.log -c flow/gate_models.tcl
+
+# RTL WINDOWS
+$(POWER_DIR)/rtl/obj/bench: $(RTL_FILES) tb/dijon_wdrc_tb.sv $(POWER_MODELS)
+	rm -rf $(POWER_DIR)/rtl/obj
+	mkdir -p $(POWER_DIR)/rtl
+	$(POWER_VERILATOR) --main --Mdir $(POWER_DIR)/rtl/obj $(POWER_SRAM_MODELS) $(POWER_MODELS) $(RTL_FILES) \
+		tb/dijon_wdrc_tb.sv > $(POWER_DIR)/rtl/build.log 2>&1 || { tail -n 20 $(POWER_DIR)/rtl/build.log; exit 1; }
+	$(POWER_MAKE) -C $(POWER_DIR)/rtl/obj > $(POWER_DIR)/rtl/compile.log 2>&1 || { tail -n 20 $(POWER_DIR)/rtl/compile.log; exit 1; }
+
+$(POWER_DIR)/rtl/%.log: $(POWER_DIR)/rtl/obj/bench $(wildcard tests/cases/*/*.hex)
+	$< $(POWER_RUN_ARGS) +test=$* > $@.part 2>&1
+	grep -qx 'BENCH PASS' $@.part && ! grep -q 'BENCH FAIL' $@.part || { tail -n 20 $@.part; exit 1; }
+	mv $@.part $@
+
+# NETLIST
+$(POWER_DIR)/netlist.v: $(POWER_DB) tests/power/netlist.tcl
+	mkdir -p $(@D)
+	POWER_DB=$< POWER_NETLIST=$@ $(OPENROAD) -log $(POWER_DIR)/netlist.log tests/power/netlist.tcl
+
+# Only the design is traced, see tests/power/activity.vlt.
+$(POWER_DIR)/gate/obj/bench: $(POWER_DIR)/netlist.v $(POWER_MODELS) tb/dijon_wdrc_tb.sv tests/power/activity.cpp \
+		tests/power/activity.vlt
+	rm -rf $(POWER_DIR)/gate/obj
+	mkdir -p $(POWER_DIR)/gate
+	$(POWER_VERILATOR) --trace-saif --trace-underscore --Mdir $(POWER_DIR)/gate/obj tests/power/activity.vlt \
+		$(POWER_DIR)/netlist.v $(POWER_MODELS) $(POWER_SRAM_MODELS) tb/dijon_wdrc_tb.sv tests/power/activity.cpp \
+		> $(POWER_DIR)/gate/build.log 2>&1 || { tail -n 20 $(POWER_DIR)/gate/build.log; exit 1; }
+	$(POWER_MAKE) -C $(POWER_DIR)/gate/obj > $(POWER_DIR)/gate/compile.log 2>&1 || { tail -n 20 $(POWER_DIR)/gate/compile.log; exit 1; }
+
+# ACTIVITY
+# The netlist run must pass and print the RTL run's window, so that the
+# activity covers the same stretch of the run.
+$(POWER_DIR)/%.saif: $(POWER_DIR)/gate/obj/bench $(POWER_DIR)/rtl/%.log
+	from=$$(sed -n 's/^FIGURE $(POWER_WINDOW_$*)_start_ns //p' $(POWER_DIR)/rtl/$*.log); \
+	to=$$(sed -n 's/^FIGURE $(POWER_WINDOW_$*)_end_ns //p' $(POWER_DIR)/rtl/$*.log); \
+	test -n "$$from" && test -n "$$to" || { echo "$*: the RTL run prints no $(POWER_WINDOW_$*) window"; exit 1; }; \
+	log=$(POWER_DIR)/gate/$*.log; \
+	$< $(POWER_RUN_ARGS) +test=$* +saif=$@.part +saif_from_ns=$$from +saif_to_ns=$$to > $$log 2>&1 \
+		|| { tail -n 20 $$log; rm -f $@.part; exit 1; }; \
+	grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log \
+		|| { tail -n 20 $$log; echo "$*: the run fails on the netlist"; rm -f $@.part; exit 1; }; \
+	grep -qx "FIGURE $(POWER_WINDOW_$*)_start_ns $$from" $$log && grep -qx "FIGURE $(POWER_WINDOW_$*)_end_ns $$to" $$log \
+		|| { echo "$*: the netlist run's window differs from $$from to $$to ns"; rm -f $@.part; exit 1; }; \
+	mv $@.part $@
+
+# FAULTS
+# Each case must make flow/power.tcl fail with its own message: the full
+# and idle files swapped, a tightened bar, a missing file, and an idle file
+# whose solver instances are renamed, so that their pins get no activity.
+power-check-fails: $(addprefix $(POWER_DIR)/, $(addsuffix .saif, $(POWER_RUNS))) flow/power.tcl
+	! $(POWER_ENV) $(POWER_FILES) POWER_FULL_SAIF=$(POWER_DIR)/idle.saif POWER_IDLE_SAIF=$(POWER_DIR)/workload.saif \
+		POWER_REPORT=$(POWER_DIR)/fault_swapped.rpt $(OPENROAD) flow/power.tcl > $(POWER_DIR)/fault_swapped.log 2>&1
+	grep -q '^POWER FAIL idle / full is' $(POWER_DIR)/fault_swapped.log
+	! $(POWER_ENV) POWER_HALF_MAX_PCT=20 $(POWER_FILES) POWER_REPORT=$(POWER_DIR)/fault_bar.rpt \
+		$(OPENROAD) flow/power.tcl > $(POWER_DIR)/fault_bar.log 2>&1
+	grep -q '^POWER FAIL half / full is .* above 20%' $(POWER_DIR)/fault_bar.log
+	! $(POWER_ENV) $(POWER_FILES) POWER_HALF_SAIF=$(POWER_DIR)/none.saif POWER_REPORT=$(POWER_DIR)/fault_missing.rpt \
+		$(OPENROAD) flow/power.tcl > $(POWER_DIR)/fault_missing.log 2>&1
+	grep -q 'no activity file for half' $(POWER_DIR)/fault_missing.log
+	sed 's/^\( *(INSTANCE \)u_solver\./\1renamed_solver./' $(POWER_DIR)/idle.saif > $(POWER_DIR)/fault_renamed.saif
+	! $(POWER_ENV) $(POWER_FILES) POWER_IDLE_SAIF=$(POWER_DIR)/fault_renamed.saif POWER_REPORT=$(POWER_DIR)/fault_renamed.rpt \
+		$(OPENROAD) flow/power.tcl > $(POWER_DIR)/fault_renamed.log 2>&1
+	grep -q '^POWER FAIL idle: .* of pins annotated' $(POWER_DIR)/fault_renamed.log
+	@echo "power-check-fails: the four faulty inputs fail as they should"
+
 # SIGN-OFF
 # The command judges the routed block, and the project's own checks follow.
 # A miss of an own check counts only where signoff/pending does not list it.
@@ -267,16 +380,17 @@ OWN_DIR ?= build/own
 
 .PHONY: signoff gated-share-final check-final
 
-gated-share-final: $(BUILD_DIR)/final.odb flow/gated_share.tcl flow/kit.tcl
+gated-share-final: $(SIGNOFF_DB) flow/gated_share.tcl flow/kit.tcl
 	GATED_DB=$< GATED_SHARE_MIN=$(GATED_SHARE_MIN) $(OPENROAD) flow/gated_share.tcl
 
-check-final: $(BUILD_DIR)/final.odb flow/check_floorplan.tcl flow/netlist_walk.tcl
+check-final: $(SIGNOFF_DB) flow/check_floorplan.tcl flow/netlist_walk.tcl
 	CHECK_DB=$< $(OPENROAD) flow/check_floorplan.tcl
 
-signoff: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds views
+# SIGNOFF_STAGE names the database that is judged, final by default.
+signoff: $(SIGNOFF_DB) $(BUILD_DIR)/$(SIGNOFF_STAGE).gds views
 	mkdir -p $(OWN_DIR)
 	status=0; \
-	signoff run signoff/dijon_wdrc.toml || status=1; \
+	signoff run signoff/dijon_wdrc.toml -D stage=$(SIGNOFF_STAGE) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 		if $(MAKE) --no-print-directory $$check > $(OWN_DIR)/$$check.log 2>&1; then \
 			echo "PASS  $$check"; \

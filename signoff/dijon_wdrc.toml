@@ -10,7 +10,7 @@ stage = "final"
 [files]
 synth = "build/flow/synth.v"
 odb = "build/flow/$stage.odb"
-gds = "build/flow/final.gds"
+gds = "build/flow/$stage.gds"
 
 # MODES
 [[mode]]
@@ -93,3 +93,8 @@ reason = "ring-to-compute FIFO words, read only once the synchronized write poin
 scheme = "qualified"
 from = ["u_reply_fifo.entry*[*]_reg"]
 reason = "compute-to-ring FIFO words, read only once the synchronized write pointer shows them written"
+
+# MERGED REGISTERS
+[[retimed]]
+registers = ["g_tile*.u_bank32.macro_mask*", "g_tile*.u_bank64.macro_mask*", "cfg_wmask*"]
+reason = "Yosys merges the bits of each byte of a write mask, which always carry the same byte enable, and removes the mask bits that are always set"

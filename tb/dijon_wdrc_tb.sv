@@ -1892,6 +1892,32 @@ task automatic run_ring_rules();
     check_ring_status(32'h0, "after a ring reset");
 endtask
 
+// The block runs from a restart for a frame with no input, which must
+// leave no drop and no solve, and then takes the first samples of the
+// workload as if it had never waited. The stream check fails on any
+// output while no sample is pending.
+task automatic run_idle_running();
+    load_case("workload");
+    shorten_case("workload", 4);
+    load_fitting(1'b0);
+    write_config();
+    start_and_wait_ready();
+    stream_reset();
+    $display("FIGURE idle_start_ns %0d", longint'($realtime));
+    repeat (FRAME_SAMPLES * SAMPLE_SPACING) @(negedge clk);
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    check_drops(0, "idle");
+    reg_expect(TARGET_REGS, REG_STATUS, STATUS_READY, STATUS_FIELDS, "STATUS after a frame with no input");
+    reg_expect(TARGET_REGS, REG_SOLVE_INFO, 32'h0, 32'hFFFF000F, "SOLVE_INFO after a frame with no input");
+    check_ring_status(32'h0, "idle");
+
+    // first samples after the idle frame
+    replay_start(input_count);
+    replay_wait("idle, first samples after a frame with no input");
+    check_drops(0, "idle, first samples");
+    reg_expect(TARGET_REGS, REG_STATUS, STATUS_READY, STATUS_FIELDS, "STATUS after the first samples");
+endtask
+
 // WATCHDOG
 initial begin
     real limit_ns;
@@ -1907,16 +1933,16 @@ initial begin
 end
 
 // MAIN
-// Apart from the workload, everything that needs a fitting shares one run
-// and one load of the image, since only 32 words per bank differ between
-// the two fittings and the flat fit comes last. full_scale_tone runs two
-// samples into frame 3, where the gains of its frame 1 solve apply, as that
-// is the solve that stops early. The other shortened cases stop two
-// samples into frame 2, after the first solved gains, and the audio-rate
-// case after four samples. noise_600 is broadband noise one sample every
-// 600 cycles, where the weight copy meets a longer gap than at full load.
-// quiet_bands is one frame whose solve is judged by its applied weights,
-// read back from the banks once it has finished.
+// Apart from the workload, half_load and idle, everything that needs a
+// fitting shares one run and one load of the image, since only 32 words per
+// bank differ between the two fittings and the flat fit comes last.
+// full_scale_tone runs two samples into frame 3, where the gains of its
+// frame 1 solve apply, as that is the solve that stops early. The other
+// shortened cases stop two samples into frame 2, after the first solved
+// gains, and the audio-rate case after four samples. noise_600 is broadband
+// noise one sample every 600 cycles, where the weight copy meets a longer
+// gap than at full load. quiet_bands is one frame whose solve is judged by
+// its applied weights, read back from the banks once it has finished.
 task automatic run_cases();
     run_idle();
     run_early_samples();
@@ -1941,6 +1967,8 @@ initial begin
         "cases": run_cases();
         "ring_rst": run_ring_rst();
         "ring_rules": run_ring_rules();
+        "half_load": run_case("half_load", 0);
+        "idle": run_idle_running();
         default: fail($sformatf("unknown run %s", test_name));
     endcase
     ring_drain();
