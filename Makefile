@@ -56,6 +56,9 @@ $(BUILD_DIR)/place_%.rpt: $(BUILD_DIR)/place.odb flow/report.tcl constraints/%.s
 $(BUILD_DIR)/place.png: $(BUILD_DIR)/place.odb flow/picture.py
 	$(PYTHON_EXE) flow/picture.py $(BUILD_DIR)/place.def $@
 
+$(BUILD_DIR)/%_routed.png: $(BUILD_DIR)/%.def flow/picture.py
+	$(PYTHON_EXE) flow/picture.py $< $@ 1000 650
+
 $(BUILD_DIR)/tree.odb: $(BUILD_DIR)/place.odb flow/tree.tcl flow/clock_balance.tcl flow/kit.tcl flow/parasitics.tcl \
 		$(SDC_FILE) constraints/dijon_wdrc.sdc
 	$(OPENROAD) -log $(BUILD_DIR)/tree.log flow/tree.tcl

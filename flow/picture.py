@@ -31,8 +31,11 @@ view.set_config("text-visible", "false")
 view.set_config("ghost-cells-visible", "false")
 view.clear_layers()
 
-# Cell outlines below the top level, SRAM obstructions and pins.
+# Cell outlines below the top level, SRAM obstructions and pins, and on a
+# routed block its Metal5 wires and TopMetal1 supply straps.
 for source, color, dither, width in [
+    ("67/0", 0xe0a060, 1, 0),
+    ("126/0", 0x707070, 1, 0),
     ("189/4", 0x4a7fb5, 0, 1),
     ("50/4", 0xc9a227, 5, 1),
     ("10/2", 0x000000, 0, 2),

@@ -13,6 +13,9 @@ r01     b66c965   9ef57e8  synthesis    \-        \-     \-       \-    \-      
 r04a    805441d   draft    placement    -5.40     -4,212 not run  \-    \-           not recorded
 r04b    b66c965   9ef57e8  placement    +0.07     0      not run  \-    \-           2.147 (115,340 cells)
 r05     b66c965   probe    global route -0.390    -2.91  -1.060   0     \-           not recorded
+r06     b66c965   0c89d56  clock tree   0.000     0      0.000    \-    \-           not recorded
+r07     1d73dc1   0c89d56  global route -0.01     -0.01  -0.00    0     \-           not recorded
+r07     1d73dc1   45e3274  route        see r07   \-     \-       \-    0 (router)   not recorded
 ======= ========= ======== ============ ========= ====== ======== ===== ============ ==========================
 
 Records:
@@ -26,3 +29,8 @@ Records:
   grid departure.
 - ``r05_first_clock_tree.rst``: first clock tree, hold repair stopped, global
   route of the unrepaired tree with no overflow.
+- ``r06_balanced_clock_tree.rst``: builder settings, the latency balance pass
+  and its three rounds.
+- ``r07_first_route.rst``: fanout split, endpoint hold chains, global and
+  detailed route of the full block, antenna rounds.
+- ``r08_rtl_freeze.rst``: RTL freeze, cell and SRAM areas, the outline.
