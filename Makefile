@@ -85,7 +85,7 @@ $(BUILD_DIR)/eco_holds_%.txt: $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef flo
 		$(OPENROAD) -log $(BUILD_DIR)/eco_holds_$*.log flow/eco_holds.tcl
 
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def &: $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef \
-		$(BUILD_DIR)/eco_holds_func.txt $(BUILD_DIR)/eco_holds_shift.txt flow/eco.tcl flow/hold_chain.tcl \
+		$(BUILD_DIR)/eco_holds_func.txt $(BUILD_DIR)/eco_holds_shift.txt flow/eco.tcl flow/hold_chain.tcl flow/parasitics.tcl \
 		flow/kit.tcl $(SDC_FILE) constraints/dijon_wdrc.sdc
 	ECO_HOLDS="$(BUILD_DIR)/eco_holds_func.txt $(BUILD_DIR)/eco_holds_shift.txt" HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 		$(OPENROAD) -log $(BUILD_DIR)/eco.log flow/eco.tcl

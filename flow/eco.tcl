@@ -1,5 +1,6 @@
 read_db $::env(OUT_DIR)/route.odb
 source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/parasitics.tcl
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(OUT_DIR)/route.spef
 }
@@ -10,7 +11,8 @@ source $::env(FLOW_DIR)/hold_chain.tcl
 # HOLD NEEDS
 # The flow's constraints give the shift paths no hold check at the scan
 # inputs, so the heads of the chains come from the shift mode's list. Each
-# pin takes the largest need of any mode and corner.
+# pin takes the largest need of any mode and corner, as listed before the
+# setup repair below.
 set margin [expr {$::env(HOLD_MARGIN) * 1e-9}]
 set needs [dict create]
 foreach list $::env(ECO_HOLDS) {
@@ -25,21 +27,27 @@ foreach list $::env(ECO_HOLDS) {
     close $file
 }
 
-# CHAINS
-# The placed cells are locked, so that legalization moves only the new ones
-# and no other wire loses its pin.
+# CHANGES
+# Every cell is remembered with its master and place, so that only the
+# cells that the repairs add or resize are legalized, and only their nets
+# lose their wires.
 remove_fillers
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 global_route -start_incremental
 set block [ord::get_db_block]
-set placed {}
+set before [dict create]
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend placed $inst
-    }
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-set touched {}
+
+# SLEW, CAPACITANCE AND SETUP
+# The extracted wires between the lanes and the banks load their drivers
+# far more than the estimates of the earlier stages, so these are repaired
+# again on the extracted parasitics.
+repair_design
+repair_timing -setup -repair_tns 100
+
+# HOLD CHAINS
 set added 0
 set short 0
 dict for {name corners} $needs {
@@ -50,17 +58,40 @@ dict for {name corners} $needs {
     set need_slow [expr {[dict exists $corners slow] ? [dict get $corners slow] : 0.0}]
     set need_fast [expr {[dict exists $corners fast] ? [dict get $corners fast] : 0.0}]
     lassign [hold_chain $pin $need_slow $need_fast] cells missing
-    lappend touched {*}[hold_insert $pin $cells]
+    hold_insert $pin $cells
     incr added [llength $cells]
     incr short $missing
 }
 puts "hold repair on the routed block: [dict size $needs] endpoints, $added cells, $short short of setup room"
+
+# LEGALIZATION
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
-foreach inst $placed {
+foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+puts "eco: [llength $changed] cells added or resized"
 
 # Wires of the nets whose pins moved are routed again.
+set touched {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend touched $net
+        }
+    }
+}
 foreach net [lsort -unique $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

@@ -28,7 +28,8 @@ proc source_of {net} {
     return ""
 }
 
-# The clock port behind a flop, through clock gates, buffers and inverters.
+# The clock port behind a flop, through clock gates, buffers, inverters and
+# the delay cells that balance the tree.
 proc clock_root {inst} {
     set net [[$inst findITerm CLK] getNet]
     for {set depth 0} {$depth < 50 && $net ne "NULL"} {incr depth} {
@@ -41,7 +42,7 @@ proc clock_root {inst} {
         set master [[$cell getMaster] getName]
         if {[regexp {^sg13g2_s?lgcp} $master]} {
             set net [[$cell findITerm CLK] getNet]
-        } elseif {[regexp {^sg13g2_(buf|inv)} $master]} {
+        } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
             set net [[$cell findITerm A] getNet]
         } else {
             break
