@@ -15,7 +15,8 @@ r04b    b66c965   9ef57e8  placement    +0.07     0      not run  \-    \-      
 r05     b66c965   probe    global route -0.390    -2.91  -1.060   0     \-           not recorded
 r06     b66c965   0c89d56  clock tree   0.000     0      0.000    \-    \-           not recorded
 r07     1d73dc1   0c89d56  global route -0.01     -0.01  -0.00    0     \-           not recorded
-r07     1d73dc1   45e3274  route        see r07   \-     \-       \-    0 (router)   not recorded
+r07     1d73dc1   096b008  route        see r07   \-     \-       \-    0 (router)   \-
+r07     1d73dc1   096b008  sign-off     -2.752    -79.97 -0.077   0     0 (router)   2.438 (124,600 cells)
 ======= ========= ======== ============ ========= ====== ======== ===== ============ ==========================
 
 Records:

@@ -67,3 +67,48 @@ Metal2 spacing and shorts were most of the violations in iterations 1
 and 2. The route took 47 minutes and 6 CPU hours; wire length 8.34 m, 922,704
 vias. Antenna check after it found 52 nets, which got 63 diodes and a second
 detailed route.
+
+Sign-off of the routed block
+----------------------------
+
+Every check ran on ``route.odb`` and ``route.gds`` with ``-D stage=route``,
+as six ``signoff run --only`` groups side by side, each with its own
+``--out``, because one whole run in series would not have ended within the
+session. Own checks ran on the same database.
+
+=============================================== ===================================================
+check                                           result
+=============================================== ===================================================
+lock, design, bench, coverage, mutants, goals   pass (coverage 98.8% / 98.4%, goals 3 of 3)
+gatesim                                         pass, 8 of 8 (synthesized and routed netlist)
+size, structure, equiv, crossings               pass
+placement, macros, grid, routing, power, ir     pass (router: no marker, open or short;
+                                                IR 0.053% fed over all TopMetal1 pins)
+lvs                                             pass, 11 of 11 items
+antenna                                         fail: 2 nets on Metal4, ratios 404 and 366
+slack                                           fail: setup -2.752 ns (432 endpoints);
+                                                hold -0.050 ns func, -0.077 ns shift
+electrical                                      fail: 43 slew and 69 capacitance pins
+clocks                                          fail: 10 clock pins over 150 ps at typical;
+                                                port registers within 0.05 ns of the mean
+corners, parasitics, sdc, constrained,          pass
+exceptions
+scan-flush, gated-share-final, check-final,     pass (8 chains; 99.44%; 41 of 41)
+reset-xcheck
+power (own)                                     pass: idle 3.35%, half load 50.87% of full load
+=============================================== ===================================================
+
+The setup miss sits on nets between the lanes' request registers and the
+bank64 address registers. They run 0.6 to 0.9 mm from 1x drivers (a nand3b
+drove 320 fF), and the extraction loads them about twice as much as the
+per-micron estimates that global-route repair used, which had read -0.01 ns.
+The ECO stage therefore repairs slew, capacitance and setup again on the
+extracted parasitics before its hold chains. Its first run on this database
+read 74 setup endpoints on the flow's own extraction against sign-off's 432,
+so the flow's extraction does not yet agree with sign-off's slow corner
+either.
+
+IR drop was judged with the block fed over all its TopMetal1 pin shapes,
+which is sign-off's default, not with the plan's feeds at the crossings of
+150 um TopMetal2 straps; that figure shows little and the stricter one is
+still to be run.
