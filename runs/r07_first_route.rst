@@ -85,6 +85,9 @@ size, structure, equiv, crossings               pass
 placement, macros, grid, routing, power, ir     pass (router: no marker, open or short;
                                                 IR 0.053% fed over all TopMetal1 pins)
 lvs                                             pass, 11 of 11 items
+drc                                             not ended when this record was written: one of
+                                                six parts of the extra rules had finished, with
+                                                no marker
 antenna                                         fail: 2 nets on Metal4, ratios 404 and 366
 slack                                           fail: setup -2.752 ns (432 endpoints);
                                                 hold -0.050 ns func, -0.077 ns shift

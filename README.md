@@ -46,7 +46,8 @@ Figures of the routed block come from run r07: RTL `1d73dc1`, flow
 | idle power / full load | at most 15% | 3.35% (3.07 of 91.60 mW, standard cells, typical corner, extracted) | `make power`, r07 |
 | half-load power / full load | at most 60% | 50.87% (46.60 of 91.60 mW); SRAMs 22.40 mW at full load, not judged | `make power`, r07 |
 | static IR drop | 3% per rail | 0.053% on VDD, 0.052% on VSS, fed over all 58 TopMetal1 pin shapes (the 150 um feed pattern of the plan is not set up yet) | `signoff` ir, r07 |
-| DRC, LVS | clean | DRC_RESULT | `signoff` drc, lvs, r07 |
+| LVS | clean | 11 of 11 items pass | `signoff` lvs, r07 |
+| DRC | clean | not judged: the run had not ended (one of six parts of the extra rules finished, with no marker) | `signoff` drc, r07 |
 | antennas | clean | 2 nets on Metal4 at ratios 404 and 366 (limit 200) | `signoff` antenna, r07 |
 | router rules, opens, shorts | clean | no marker, no open or short; 8.34 m of wire, 922,704 vias | `signoff` routing, r07 |
 | scan chains | every chain flushes | 8 of 8 chains, lengths 2,937 to 2,938 and 472 | `make scan-flush`, r07 |
