@@ -115,3 +115,14 @@ IR drop was judged with the block fed over all its TopMetal1 pin shapes,
 which is sign-off's default, not with the plan's feeds at the crossings of
 150 um TopMetal2 straps; that figure shows little and the stricter one is
 still to be run.
+
+Build notes
+-----------
+
+Three edits that cannot change a stage's result were made while the stages
+after them were built or running, and the built databases were kept rather
+than rebuilt: moving the chain sizing of ``flow/hold_fix.tcl`` into
+``flow/hold_chain.tcl`` unchanged (``cts.odb`` kept), letting the clock walk
+of ``flow/netlist_walk.tcl`` pass delay cells, which exist only after the
+tree (``place.odb`` kept), and the loop variables of r08 (byte-identical
+netlist). A run from a clean checkout has not been made with them yet.
