@@ -5,6 +5,8 @@ source $::env(FLOW_DIR)/kit.tcl
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 detailed_route -output_drc $::env(OUT_DIR)/route_drc.rpt -output_maze $::env(OUT_DIR)/route_maze.log \
     -drc_report_iter_step 5 -verbose 1
+# Saved before the antenna rounds, so that a stopped run restarts here.
+write_db $::env(OUT_DIR)/route_detailed.odb
 
 # ANTENNAS
 # Diodes need free sites, so the fill is taken out around their repair,
