@@ -93,7 +93,7 @@ proc size_buffer {inst cell load} {
     set net [get_nets -of_objects $pin]
     set loads [get_pins -of_objects $net -filter "direction == input"]
     set buffer [size_choice sg13g2_buf_1 $load]
-    set db_inst [[ord::get_db_block] findInst $inst]
+    set db_inst [sta::sta_to_db_inst [get_cells $inst]]
     lassign [$db_inst getLocation] x y
     set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
     set name size_[incr ::size_count]
