@@ -113,7 +113,7 @@ $(ECO_INPUTS:%=$(BUILD_DIR)/%_clock_nets.txt): $(BUILD_DIR)/%_clock_nets.txt: $(
 	VIEWS_DB=$< ECO_SDC=constraints/func.sdc ECO_CLOCK_NETS=$@ CLOCK_SLEW_TYP=$(ECO_CLOCK_SLEW_TYP) \
 		$(OPENROAD) -log $(BUILD_DIR)/$*_clock.log flow/eco_clock.tcl
 
-ECO_SCRIPTS := flow/eco.tcl flow/eco_size.tcl flow/spef_drop.py flow/clock_slew.tcl flow/hold_chain.tcl \
+ECO_SCRIPTS := flow/eco.tcl flow/eco_size.tcl flow/edge.tcl flow/spef_drop.py flow/clock_slew.tcl flow/hold_chain.tcl \
 	flow/parasitics.tcl flow/kit.tcl \
 	$(SDC_FILE) constraints/dijon_wdrc.sdc
 eco_inputs = $(addprefix $(BUILD_DIR)/$(1), .odb _slow.spef _fast.spef _holds_func.txt _holds_shift.txt _clock_nets.txt)

@@ -44,6 +44,7 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 source $::env(FLOW_DIR)/hold_chain.tcl
 source $::env(FLOW_DIR)/eco_size.tcl
+source $::env(FLOW_DIR)/edge.tcl
 
 # HOLD NEEDS
 # Each mode is listed in a session of its own (flow/eco_holds.tcl), and each
@@ -166,11 +167,15 @@ if {[info exists ::env(ECO_DRY)]} {
 }
 
 # LEGALIZATION
+# The strips beside the macros' sides are cleared first (flow/edge.tcl), and
+# the cells in them are legalized with the added and resized ones.
+set inside [edge_prepare]
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]
+        || $inst in $inside} {
         lappend changed $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
@@ -181,7 +186,7 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-puts "eco: [llength $changed] cells added or resized"
+puts "eco: [llength $changed] cells added, resized or moved out of the strips"
 
 # Wires of the nets whose pins moved are routed again.
 set touched {}
@@ -213,6 +218,7 @@ foreach round {1 2 3} {
     detailed_route -output_drc $::env(OUT_DIR)/$::env(ECO_OUT)_drc.rpt -output_maze $::env(OUT_DIR)/$::env(ECO_OUT)_maze.log -verbose 1
 }
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+edge_finish
 global_connect
 check_antennas -report_file $::env(OUT_DIR)/$::env(ECO_OUT)_antenna.rpt
 
