@@ -1,16 +1,20 @@
 # MACRO SIDES
 # Rows were cut flush with the SRAMs' west and east sides (flow/floorplan.tcl
 # cuts them 30 um beyond the pin edges only), so cells, fill and the Metal1
-# rails of the power grid end on a macro's side, where the SRAM's own Metal1
-# lies 0.06 um inside. The kit's deck reads that as Metal1 spacing (M1.b,
-# 1,002 markers on the final GDS of r09). Where a TopMetal1 strap of the core
-# grid crosses a macro's side, its rail vias also meet the macro grid's
-# TopVia1 arrays (TV1.a and TV1.b, 47 markers).
+# rails of the power grid end on a macro's side. The full DRC of the final
+# GDS of r09 found 2,771 markers there and nowhere else: Metal1 spacing to
+# the SRAM's own Metal1 0.06 um inside its side (M1.b, 1,002), the cells'
+# NWell against the SRAM's NWell and nBuLay (NW.b1, NW.f, NW.d, NW.b, NBL.d,
+# NBL.b, NW.a, NW.c), and, where a TopMetal1 strap of the core grid crosses a
+# macro's side, its rail vias against the macro grid's TopVia1 arrays (TV1.a,
+# TV1.b). The widest of these rules asks 2.2 um of PWell between nBuLay and
+# another net's NWell (NBL.d), and the SRAM's nBuLay reaches its side.
 #
-# Every ECO round (flow/eco.tcl) clears a strip two sites wide beside each
+# Every ECO round (flow/eco.tcl) clears a strip six sites (2.88 um) wide beside each
 # side: the rails are cut back to its outer edge, the core grid's rail vias
 # on a strap that the macro grid also uses are taken out over the macro's
-# height (their rails keep the vias of the other straps), a placement
+# height (their rails keep the vias of the other straps), so are rail vias
+# inside a strip, a placement
 # blockage keeps cells out while the round legalizes, so the cells in a
 # strip move out and their nets are routed again, and the fill placed after
 # routing is taken out of the strips. The round stops if anything but a
@@ -26,7 +30,7 @@ proc edge_overlaps {ax1 ay1 ax2 ay2 bx1 by1 bx2 by2} {
 # Strips: {x1 y1 x2 y2 side macro_box}
 proc edge_strips {} {
     set block [ord::get_db_block]
-    set gap [expr {round(0.96 * [$block getDbUnitsPerMicron])}]
+    set gap [expr {round(2.88 * [$block getDbUnitsPerMicron])}]
     set strips {}
     set macros 0
     foreach inst [$block getInsts] {
@@ -118,6 +122,12 @@ proc edge_prepare {} {
         }
     }
     set shared [lsort -unique $shared]
+    # Rail stacks inside a strip lose their rails, so they go too.
+    set windows $shared
+    foreach strip $strips {
+        lassign $strip sx1 sy1 sx2 sy2
+        lappend windows [list $sx1 $sy1 $sx2 $sy2]
+    }
     set removed 0
     foreach name {VDD VSS} {
         foreach swire [[$block findNet $name] getSWires] {
@@ -134,7 +144,7 @@ proc edge_prepare {} {
                 } elseif {[[$box getTechLayer] getName] ne "Metal5" || $x2 - $x1 > 5 * $dbu} {
                     continue
                 }
-                foreach window $shared {
+                foreach window $windows {
                     lassign $window wx1 wy1 wx2 wy2
                     if {$x1 >= $wx1 && $x2 <= $wx2 && $y1 >= $wy1 && $y2 <= $wy2} {
                         odb::dbSBox_destroy $box
