@@ -113,9 +113,9 @@ slack                                           hold: pass in both modes at ever
 electrical                                      22 slew and 51 capacitance pins (below)
 lvs                                             pass, 11 of 11 items (318,804 instances, 125,749
                                                 nets, 76 ports; SRAMs as black boxes)
-drc                                             not ended when this record was written; of the
-                                                extra rules, five of six parts had finished with
-                                                no marker; the main deck had not started
+drc                                             2,771 markers in 11 rules, all on the SRAMs'
+                                                west and east sides (below); a run of its own,
+                                                11,300 s with the extra rules
 =============================================== ===================================================
 
 The four setup misses are clock-gate enables fed across the die:
@@ -138,6 +138,49 @@ new ``fanout53395`` is a buf_1 that drives 561 fF once routed (slew 2.8 to
 3.5 ns). The ECO sees every net that it changes without parasitics, so it
 read these paths as met. The electrical misses are the same kind of net:
 buf_1 and buf_2 buffers on long wires.
+
+DRC of the final GDS
+--------------------
+
+``signoff run --only drc`` on ``final.gds``, in a run of its own with the
+kit's extra rules (11,300 s; one part of the extra rules, the front-end
+rules run flat on one thread, took 10,292 s of it):
+
+=========== ======= ===================================================
+rule        markers what
+=========== ======= ===================================================
+M1.b        1,002   Metal1 space 0.18 um: cells, fill and rails end on
+                    the side, the SRAM's Metal1 lies 0.06 um inside it
+NW.b1       560     PWell 1.8 um between NWells of different nets
+NW.f        552     NWell to substrate tie 0.24 um
+NW.d        408     NWell to N+ Activ 0.31 um
+NW.b        88      NWell space, same net, 0.62 um
+NBL.d       84      PWell 2.2 um between nBuLay and NWell
+NBL.b       30      nBuLay space, same net, 1.5 um
+TV1.b       29      TopVia1 space, where the core grid's rail vias meet
+                    the macro grid's arrays on the TopMetal1 strap across
+                    the east side of g_tile[0]'s 512x64 bank
+TV1.a       9       TopVia1 width, same place
+NW.a        6       NWell width 0.62 um
+NW.c        3       NWell enclosure of P+ Activ 0.31 um
+=========== ======= ===================================================
+
+The markers were placed against the SRAMs' outlines from the decks' own
+reports (``drc/*.lyrdb``; sign-off counts a marker once and leaves out those
+inside the SRAMs, so its counts are lower). Two causes, both in the
+floorplan (``flow/floorplan.tcl``):
+
+- The rows were cut 30 um beyond the pin edges and flush with the west and
+  east sides, so the cells' wells and Metal1 abut the SRAM's. Every marker
+  of M1.b, NW.f, NW.d, NW.b, NBL.d, NBL.b, NW.a, NW.c, TV1.a and TV1.b, and
+  60 of NW.b1, lies within 3 um of a side. The ECO rounds from ``ed0dad1``
+  on clear a strip 2.88 um wide beside each side (``flow/edge.tcl``).
+- The two SRAMs of each 512x64 stack stand 1.44 um apart (924.66 to
+  926.10 um), and the deck reads their NWells as different nets with less
+  than 1.8 um of PWell between them: 516 NW.b1 markers in the decks'
+  reports, along the gap. No ECO can move the SRAMs; the next floorplan
+  needs the stacks at least 1.8 um apart (2.2 um covers NBL.d too) and a
+  side halo when the rows are cut.
 
 Build notes
 -----------

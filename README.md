@@ -18,13 +18,15 @@ standard and fill cells in blue.
 **Status: not signed off.** The block is placed, clock-tree synthesized,
 routed and repaired by two ECO rounds at full size, with a GDS. The checks
 of `signoff` on `final.odb` of run r09 all pass except setup (-1.52 ns at 4
-clock-gate enables fed across the die) and slew and capacitance (22 and 51
-pins on long nets driven by small ECO buffers), which stand in
-`signoff/pending`. LVS of the final GDS passes; its DRC run had not ended
-when these figures were taken. The RTL was frozen at `1d73dc1`; `6126978`
-changed the write mask after freeze because the rtl check could not reach
-its merged registers, and the rtl check now proves the final netlist
-against that RTL.
+clock-gate enables fed across the die), slew and capacitance (22 and 51
+pins on long nets driven by small ECO buffers) and DRC (2,771 markers, all
+where the SRAMs meet the rows beside them), which stand in
+`signoff/pending`. LVS of the final GDS passes. The RTL was frozen at
+`1d73dc1`; `6126978` changed the write mask after freeze because the rtl
+check could not reach its merged registers, and the rtl check now proves
+the final netlist against that RTL. A second layout from RTL `6126978`
+(r10), with ECO rounds that see the wires of the nets they change and clear
+the SRAMs' sides, is being built; its figures are not in this table yet.
 
 ## Targets and results
 
@@ -57,7 +59,7 @@ sign-off 1.6d on `build/flow/final.odb`.
 | half-load power / full load | at most 60% | 50.90% (46.69 of 91.74 mW); SRAMs 22.40 mW at full load, not judged | `make power`, r09 |
 | static IR drop | 3% per rail | 0.056% on VDD, 0.053% on VSS, fed only at the 696 points a net where 150 um TopMetal2 straps cross the TopMetal1 pins | `signoff` ir, r09 |
 | LVS | clean | 11 of 11 items pass: 318,804 instances, 125,749 nets and 76 ports compared, SRAMs as black boxes | `signoff` lvs, r09 |
-| DRC | clean | not judged: the run had not ended (five of the six parts of extra rules finished with no marker; the main deck had not started) | `signoff` drc, r09 |
+| DRC | clean | 2,771 markers in 11 rules, with the kit's extra rules: M1.b, NW.b1, NW.f, NW.d, NW.b, NBL.d, NBL.b, TV1.b, TV1.a, NW.a, NW.c, all at the SRAMs' west and east sides or in the 1.44 um gap of each 512x64 stack (r09 record) | `signoff` drc, r09 |
 | antennas | clean | no violation | `signoff` antenna, r09 |
 | router rules, opens, shorts | clean | no marker, no open or short | `signoff` routing, r09 |
 | scan chains | every chain flushes | 8 of 8 chains | `make scan-flush`, r09 |
@@ -101,25 +103,41 @@ Closed:
 
 Open:
 
-- Setup and electrical misses of r09 (`signoff/pending`). The ECO reads the
-  extraction at each corner, but every net that it changes then has no
-  parasitics (EST-0027; an estimate ahead of the extraction stops
-  `insert_buffer` with EST-0104), so it sizes new buffers as if their nets
-  had no wire. Its own slack read +0.003 ns where sign-off reads -1.519 ns.
-  The ECO needs a repair that sizes from the extracted load of the net it
-  splits, or a third round aimed at the drivers that sign-off names.
-- DRC of the final GDS: the run had not ended when these figures were
-  taken (signoff/pending lists drc), and no DRC run of this block has ended
-  yet.
+- Setup and electrical misses of r09 (`signoff/pending`). Its ECO read the
+  extraction alone, so every net that it changed had no parasitics
+  (EST-0027) and it sized new buffers as if their nets had no wire: its own
+  slack read +0.003 ns where sign-off reads -1.519 ns. From `65ce697` the
+  ECO estimates every net from its placement, reads the extraction over the
+  estimate, and after each batch of changes reads the extraction again
+  without the nets that new cells join (`flow/spef_drop.py`), so changed
+  nets keep an estimate of their wires; `flow/eco_size.tcl` then sizes the
+  drivers that the extraction shows over a slew or capacitance limit,
+  which `repair_design` leaves since it judges nets on its own estimate. A
+  dry run on r09's final block read -1.604 ns and 54 such drivers before,
+  and -0.036 ns and one pin after. r10 is the first layout repaired so.
+- DRC of r09's final GDS: 2,771 markers, all where the floorplan put rows
+  against the SRAMs (r09 record). The rows were cut flush with the SRAMs'
+  west and east sides, so the cells' wells and Metal1 abut the SRAM's; the
+  ECO rounds from `ed0dad1` clear a strip 2.88 um wide beside each side
+  (`flow/edge.tcl`). The two SRAMs of each 512x64 stack stand 1.44 um
+  apart, under the 1.8 um of PWell that NW.b1 asks between their NWells
+  (516 of the markers in the deck's report); no ECO can move them, so the
+  next floorplan needs the stacks at least 2.2 um apart and a halo on the
+  sides when the rows are cut.
+- Sign-off leaves out the kit's extra DRC rules (`decks.extra_rules =
+  false` in `signoff/dijon_wdrc.toml`), as a release of a block over 10,000
+  cells does: their flat front-end part alone took 10,292 s on r09's GDS.
+  On that GDS they found NW.f, NW.d, NW.a and NW.c markers, all at the
+  SRAMs' sides, which the main deck does not check.
 - The routed block of r07 was built with hold scripts that passed seconds
   where `find_timing_paths` and `get_property` use ns, so their 0.05 ns
   margin never applied and no chain stopped at its setup room (r09). The
   fix is in `flow/hold_chain.tcl`, and the ECO rounds used corrected copies.
 - The second layout (r10) is built from RTL `6126978` with that fix, wire
   estimates with the corners' 12% spread and shift mode's hold check at
-  `scan_in` in the flow's constraints. It reached global route with no
-  overflow and met timing on its estimates; its detailed route, ECO and
-  sign-off are still to run.
+  `scan_in` in the flow's constraints. It routed with no violation and one
+  antenna net left; its extraction read -1.021 ns of setup where r07's read
+  -2.874 ns. Its ECO rounds and sign-off are still to run (r10 record).
 - `make signoff` has not yet run as one invocation from a clean checkout.
   The checks of r09 ran as parallel `signoff run --only` groups on
   `final.odb`, and the final block was built from the routed block of r07,
