@@ -18,8 +18,10 @@ r07     1d73dc1   0c89d56  global route -0.01     -0.01  -0.00    0     \-      
 r07     1d73dc1   096b008  route        see r07   \-     \-       \-    0 (router)   \-
 r07     1d73dc1   096b008  sign-off     -2.752    -79.97 -0.077   0     0 (router)   2.438 (124,600 cells)
 r09     1d73dc1   cc33d43  ECO round 1  -0.848    -1.88  -0.028   \-    0 (router)   not recorded
-r09     1d73dc1   ced289f  sign-off     -1.519    -3.45  met      \-    not ended   2.452 (125,580 cells)
+r09     1d73dc1   ced289f  sign-off     -1.519    -3.45  met      \-    2,771        2.452 (125,580 cells)
 r10     6126978   8fd9d08  global route -0.00     -0.00  0.00     0     \-           not recorded
+r10     6126978   f773cb6  route        -1.021    \-     -0.024   \-    0 (router)   not recorded
+r10     6126978   28f2d18  ECO round 1  -0.800    -1.1   -0.000   \-    0 (router)   not recorded
 ======= ========= ======== ============ ========= ====== ======== ===== ============ ==========================
 
 Records:
@@ -42,7 +44,12 @@ Records:
   hold scripts, clock slew, two ECO rounds and the sign-off of the final
   block.
 - ``r10_second_layout.rst``: the layout of RTL ``6126978`` with the
-  corrected flow, through global route.
+  corrected flow: route, ECO rounds that see the wires of the nets they
+  change, the macro-side strips, sign-off.
+
+The route and ECO round 1 rows of r10 are the flow's own readings of the
+extraction at each corner's capacitance, taken by the ECO round that
+follows, not sign-off's.
 
 The RTL column of r09 names the netlist's source; r09 was judged against
 RTL ``6126978``. ``runs/signoff.csv`` holds its figures, written by
