@@ -72,16 +72,31 @@ hold before repair (ns)          -0.024                    -0.000
 clock nets split                 3 (12 buffers)            none listed
 repair_design                    42 buffers, 10 resized    8 buffers
 sizing on extracted loads        37 resized, 2 buffered    2 resized
-its own reading after repairs    setup +0.027, hold
-                                 -0.084, 9 electrical pins
-hold chains                      204 endpoints, 204 cells
-cells added, resized or moved    314
-detailed route                   3,180, 404, 347, 1, 0
-antenna rounds                   17 nets, 41 diodes; 2
-                                 nets, 3 diodes; 0
+its own reading after repairs    setup +0.027, hold        setup +0.027, hold
+                                 -0.084, 9 electrical pins -0.018, no electrical pin
+hold chains                      204 endpoints, 204 cells  125 endpoints, 125 cells
+cells added, resized or moved    314                       290, of them 152 moved out
+                                                           of the macro-side strips
+detailed route                   3,180, 404, 347, 1, 0     2,057, 291, 283, 0
+antenna rounds                   17 nets, 41 diodes; 2     16 nets, 29 diodes; 3
+                                 nets, 3 diodes; 0         nets, 11 diodes; 0
 ================================ ========================= =========================
+
+Round two's strips cut 612 rail ends, took out 600 rail-via shapes and moved
+152 cells (290 legalized in all, largest move 80.6 um); its fill placement
+left nothing in a strip, and its check found no cell or rail there. Its
+``final.odb`` was written at 08:45.
 
 Round one's own reading before routing (+0.027 ns) still missed the -0.800
 ns that its extraction shows; the hold chains' needs of the session were
 read before the last refresh of the parasitics, which is why its hold
 reading was -0.084 ns.
+
+Sign-off
+--------
+
+Not judged in this session: ``final.odb`` of round two was written late in
+the session, and its sign-off run (``signoff run`` with ``-j 10``), GDS,
+views and the project's own checks were started after the session's last
+landing, so no figure of the final block of r10 is recorded here. The
+README's figures remain those of r09.

@@ -26,7 +26,8 @@ where the SRAMs meet the rows beside them), which stand in
 check could not reach its merged registers, and the rtl check now proves
 the final netlist against that RTL. A second layout from RTL `6126978`
 (r10), with ECO rounds that see the wires of the nets they change and clear
-the SRAMs' sides, is being built; its figures are not in this table yet.
+the SRAMs' sides, is routed and through both ECO rounds; it has not been
+judged, so its figures are not in this table.
 
 ## Targets and results
 
@@ -137,7 +138,9 @@ Open:
   estimates with the corners' 12% spread and shift mode's hold check at
   `scan_in` in the flow's constraints. It routed with no violation and one
   antenna net left; its extraction read -1.021 ns of setup where r07's read
-  -2.874 ns. Its ECO rounds and sign-off are still to run (r10 record).
+  -2.874 ns. Both its ECO rounds ran (the second with the macro-side
+  strips) and left no router violation or antenna; its final block has not
+  been judged by sign-off yet (r10 record).
 - `make signoff` has not yet run as one invocation from a clean checkout.
   The checks of r09 ran as parallel `signoff run --only` groups on
   `final.odb`, and the final block was built from the routed block of r07,
