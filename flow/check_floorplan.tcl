@@ -119,8 +119,13 @@ if {[dict size $box] == 8} {
     lassign [dict get $box bank64_2] c0 d0 c1 d1
     lassign [dict get $box bank64_1] e0 f0 e1 f1
     lassign [dict get $box bank64_3] g0 h0 g1 h1
-    result stack/west [expr {abs($a0 - $c0) < 1e-3 && $b0 >= $d1 && $b0 - $d1 < $gap}] "bank64_0 stands on bank64_2"
-    result stack/east [expr {abs($e0 - $g0) < 1e-3 && $f0 >= $h1 && $f0 - $h1 < $gap}] "bank64_1 stands on bank64_3"
+    # Within a stack the two SRAMs keep 2.2 um apart (NW.b1 and NBL.d of the
+    # kit), and at most one row more.
+    set stack_gap_min 2.2
+    result stack/west [expr {abs($a0 - $c0) < 1e-3 && $b0 - $d1 >= $stack_gap_min - 1e-3 && $b0 - $d1 < $stack_gap_min + $gap}] \
+        [format "bank64_0 stands %.2f um above bank64_2" [expr {$b0 - $d1}]]
+    result stack/east [expr {abs($e0 - $g0) < 1e-3 && $f0 - $h1 >= $stack_gap_min - 1e-3 && $f0 - $h1 < $stack_gap_min + $gap}] \
+        [format "bank64_1 stands %.2f um above bank64_3" [expr {$f0 - $h1}]]
     result stack/order [expr {$a1 < $e0}] [format "channel of %.1f um between the stacks" [expr {$e0 - $a1}]]
     result stack/middle [expr {abs(($b0 + $d1) / 2 - ($core_y0 + $core_y1) / 2) < $gap}] "the stacks straddle the core's middle"
     foreach {small large edge} {bank32_0 bank64_0 north bank32_1 bank64_1 north bank32_2 bank64_2 south bank32_3 bank64_3 south} {
@@ -152,6 +157,22 @@ foreach inst $macros {
     result halo/[$inst getName] [expr {$bad_rows == 0 && [llength $bad_cells] == 0}] \
         [format "pins %s, %d rows and %d cells within %.0f um%s" [expr {$south ? "south" : "north"}] $bad_rows \
             [llength $bad_cells] $halo [expr {[llength $bad_cells] ? ", e.g. [lindex $bad_cells 0]" : ""}]]
+}
+
+# Beside each macro's west and east sides, 2.88 um stay free of rows and
+# cells over the macro's height (NBL.d and M1.b of the kit).
+set side_gap 2.88
+foreach inst $macros {
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    set bad_rows 0
+    set bad_cells {}
+    foreach strip [list [list [expr {$x0 - $side_gap}] $y0 $x0 $y1] [list $x1 $y0 [expr {$x1 + $side_gap}] $y1]] {
+        incr bad_rows [llength [lmap row $rows {expr {[overlaps $row $strip] ? 1 : [continue]}}]]
+        lappend bad_cells {*}[lmap cell $cells {expr {[$cell isPlaced] && [overlaps [box_um [$cell getBBox]] $strip] ? [$cell getName] : [continue]}}]
+    }
+    result side/[$inst getName] [expr {$bad_rows == 0 && [llength $bad_cells] == 0}] \
+        [format "%d rows and %d cells within %.2f um of the west and east sides%s" $bad_rows \
+            [llength $bad_cells] $side_gap [expr {[llength $bad_cells] ? ", e.g. [lindex $bad_cells 0]" : ""}]]
 }
 
 # PINS

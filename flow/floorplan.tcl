@@ -96,6 +96,10 @@ proc snap {value origin pitch} {
     return [expr {$origin + floor(($value - $origin) / $pitch + 1e-6) * $pitch}]
 }
 
+proc snap_up {value origin pitch} {
+    return [expr {$origin + ceil(($value - $origin) / $pitch - 1e-6) * $pitch}]
+}
+
 set bank64 RM_IHPSG13_1P_512x64_c2_bm_bist
 set bank32 RM_IHPSG13_1P_512x32_c2_bm_bist
 set bank64_width [expr {double([[[ord::get_db] findMaster $bank64] getWidth]) / $dbu}]
@@ -108,11 +112,20 @@ set east_x [expr {$core_x1 - $side_column - $bank64_width}]
 set bank32_offset [expr {($bank64_width - $bank32_width) / 2}]
 set middle_y [expr {($core_y0 + $core_y1) / 2}]
 
+# The two bank64 of a stack keep at least 2.2 um between them: the kit asks
+# 1.8 um of PWell between two NWells (NW.b1) and 2.2 um between nBuLay and
+# another NWell (NBL.d), and each SRAM's NWell and nBuLay reach its edges.
+# On the row grid (the macro is 50.62 rows tall) that gap is 5.22 um; r09's
+# stacks stood 1.44 um apart and its DRC found 516 NW.b1 markers there.
+set stack_gap_min 2.2
+set lower_y [snap [expr {$middle_y - $stack_gap_min / 2 - $bank_height}] $core_y0 $row_height]
+set upper_y [snap_up [expr {$lower_y + $bank_height + $stack_gap_min}] $core_y0 $row_height]
+
 foreach {master pattern x y orient} [list \
-    $bank64 {*g_tile\[0\].u_bank64*} $west_x $middle_y MX \
-    $bank64 {*g_tile\[2\].u_bank64*} $west_x [expr {$middle_y - $bank_height}] R0 \
-    $bank64 {*g_tile\[1\].u_bank64*} $east_x $middle_y MX \
-    $bank64 {*g_tile\[3\].u_bank64*} $east_x [expr {$middle_y - $bank_height}] R0 \
+    $bank64 {*g_tile\[0\].u_bank64*} $west_x $upper_y MX \
+    $bank64 {*g_tile\[2\].u_bank64*} $west_x $lower_y R0 \
+    $bank64 {*g_tile\[1\].u_bank64*} $east_x $upper_y MX \
+    $bank64 {*g_tile\[3\].u_bank64*} $east_x $lower_y R0 \
     $bank32 {*g_tile\[0\].u_bank32*} [expr {$west_x + $bank32_offset}] [expr {$core_y1 - $bank_height}] R0 \
     $bank32 {*g_tile\[1\].u_bank32*} [expr {$east_x + $bank32_offset}] [expr {$core_y1 - $bank_height}] R0 \
     $bank32 {*g_tile\[2\].u_bank32*} [expr {$west_x + $bank32_offset}] $core_y0 MX \
@@ -130,7 +143,12 @@ foreach {master pattern x y orient} [list \
 # Rows are cut 30 um beyond each macro's south and north edges. For every
 # macro one of the two is its pin edge and the other faces the core edge or
 # the stack's other macro, so this is the 30 um halo on the pin edges.
-cut_rows -halo_width_x 0 -halo_width_y 30
+# Beside the west and east sides rows stop six sites (2.88 um) short: the
+# SRAM's nBuLay reaches its side and the kit asks 2.2 um of PWell between it
+# and the cells' NWell (NBL.d), and Metal1 rails kept clear of the SRAM's
+# own Metal1 (M1.b). r09's rows were cut flush there, and its DRC found
+# 2,255 markers along the sides.
+cut_rows -halo_width_x 2.88 -halo_width_y 30
 
 # PINS
 # The constraints stay in the database for the placement stage, which places
