@@ -14,8 +14,24 @@ export TMPDIR := /tmp
 
 OPENROAD := openroad -no_init -no_splash -exit
 
+# SOURCE STAMPS
+# A stage is redone when the content of a source changes, not its date, so
+# a new checkout over an old build folder redoes only what it changed. Each
+# source has a checksum file that is written again only when the sum moves.
+HASH_DIR ?= $(BUILD_DIR)/sources
+src = $(addprefix $(HASH_DIR)/,$(addsuffix .md5,$(1)))
+
+$(HASH_DIR)/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+.NOTINTERMEDIATE: $(HASH_DIR)/%.md5
+FORCE:
+
 .PHONY: all synth floorplan pdn place report check picture early clean \
-	tree cts global_route route eco report-cts report-global-route \
+	check-bad tree cts global_route route eco report-cts report-global-route \
 	model-check model-report cases generated-check function ci ci-flow ci-function
 
 all: place
@@ -37,41 +53,41 @@ report-global-route: $(BUILD_DIR)/global_route_func.rpt $(BUILD_DIR)/global_rout
 $(BUILD_DIR):
 	mkdir -p $@
 
-$(BUILD_DIR)/synth.v: $(RTL_FILES) flow/synth.tcl flow/abc.script | $(BUILD_DIR)
+$(BUILD_DIR)/synth.v: $(call src,$(RTL_FILES) flow/synth.tcl flow/abc.script) | $(BUILD_DIR)
 	yosys -q -l $(BUILD_DIR)/synth.log -c flow/synth.tcl
 
-$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v flow/floorplan.tcl flow/kit.tcl
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v $(call src,flow/floorplan.tcl flow/kit.tcl)
 	$(OPENROAD) -log $(BUILD_DIR)/floorplan.log flow/floorplan.tcl
 
-$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/floorplan.odb flow/pdn.tcl
+$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/floorplan.odb $(call src,flow/pdn.tcl)
 	$(OPENROAD) -log $(BUILD_DIR)/pdn.log flow/pdn.tcl
 
-$(BUILD_DIR)/place.odb: $(BUILD_DIR)/pdn.odb flow/place.tcl flow/kit.tcl flow/parasitics.tcl \
-		flow/scan_chains.tcl flow/netlist_walk.tcl $(SDC_FILE) constraints/dijon_wdrc.sdc
+$(BUILD_DIR)/place.odb: $(BUILD_DIR)/pdn.odb $(call src,flow/place.tcl flow/kit.tcl flow/parasitics.tcl) \
+		$(call src,flow/scan_chains.tcl flow/netlist_walk.tcl $(SDC_FILE) constraints/dijon_wdrc.sdc)
 	$(OPENROAD) -log $(BUILD_DIR)/place.log flow/place.tcl
 
-$(BUILD_DIR)/place_%.rpt: $(BUILD_DIR)/place.odb flow/report.tcl constraints/%.sdc constraints/dijon_wdrc.sdc
+$(BUILD_DIR)/place_%.rpt: $(BUILD_DIR)/place.odb $(call src,flow/report.tcl constraints/%.sdc constraints/dijon_wdrc.sdc)
 	REPORT_DB=$< REPORT_SDC=constraints/$*.sdc REPORT_FILE=$@ $(OPENROAD) -log $(BUILD_DIR)/place_$*.log flow/report.tcl
 
-$(BUILD_DIR)/place.png: $(BUILD_DIR)/place.odb flow/picture.py
+$(BUILD_DIR)/place.png: $(BUILD_DIR)/place.odb $(call src,flow/picture.py)
 	$(PYTHON_EXE) flow/picture.py $(BUILD_DIR)/place.def $@
 
-$(BUILD_DIR)/%_routed.png: $(BUILD_DIR)/%.def flow/picture.py
+$(BUILD_DIR)/%_routed.png: $(BUILD_DIR)/%.def $(call src,flow/picture.py)
 	$(PYTHON_EXE) flow/picture.py $< $@ 1000 650
 
-$(BUILD_DIR)/tree.odb: $(BUILD_DIR)/place.odb flow/tree.tcl flow/clock_balance.tcl flow/kit.tcl flow/parasitics.tcl \
-		$(SDC_FILE) constraints/dijon_wdrc.sdc
+$(BUILD_DIR)/tree.odb: $(BUILD_DIR)/place.odb $(call src,flow/tree.tcl flow/clock_balance.tcl flow/kit.tcl flow/parasitics.tcl) \
+		$(call src,$(SDC_FILE) constraints/dijon_wdrc.sdc)
 	$(OPENROAD) -log $(BUILD_DIR)/tree.log flow/tree.tcl
 
-$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/tree.odb flow/cts.tcl flow/hold_fix.tcl flow/hold_chain.tcl flow/kit.tcl flow/parasitics.tcl \
-		$(SDC_FILE) constraints/dijon_wdrc.sdc
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/tree.odb $(call src,flow/cts.tcl flow/hold_fix.tcl flow/hold_chain.tcl flow/kit.tcl flow/parasitics.tcl) \
+		$(call src,$(SDC_FILE) constraints/dijon_wdrc.sdc)
 	$(OPENROAD) -log $(BUILD_DIR)/cts.log flow/cts.tcl
 
-$(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb flow/global_route.tcl flow/hold_fix.tcl flow/hold_chain.tcl flow/kit.tcl flow/parasitics.tcl \
-		$(SDC_FILE) constraints/dijon_wdrc.sdc
+$(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb $(call src,flow/global_route.tcl flow/hold_fix.tcl flow/hold_chain.tcl flow/kit.tcl flow/parasitics.tcl) \
+		$(call src,$(SDC_FILE) constraints/dijon_wdrc.sdc)
 	$(OPENROAD) -log $(BUILD_DIR)/global_route.log flow/global_route.tcl
 
-$(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef &: $(BUILD_DIR)/global_route.odb flow/route.tcl flow/kit.tcl
+$(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef &: $(BUILD_DIR)/global_route.odb $(call src,flow/route.tcl flow/kit.tcl)
 	$(OPENROAD) -log $(BUILD_DIR)/route.log flow/route.tcl
 
 # ECO
@@ -100,8 +116,8 @@ $(eval $(call corner_spef,fast))
 
 define mode_holds
 $(ECO_INPUTS:%=$(BUILD_DIR)/%_holds_$(1).txt): $(BUILD_DIR)/%_holds_$(1).txt: $(BUILD_DIR)/%.odb \
-		$(BUILD_DIR)/%_slow.spef $(BUILD_DIR)/%_fast.spef flow/eco_holds.tcl flow/kit.tcl \
-		constraints/$(1).sdc constraints/dijon_wdrc.sdc
+		$(BUILD_DIR)/%_slow.spef $(BUILD_DIR)/%_fast.spef $(call src,flow/eco_holds.tcl flow/kit.tcl) \
+		$(call src,constraints/$(1).sdc constraints/dijon_wdrc.sdc)
 	ECO_IN=$$* ECO_SDC=constraints/$(1).sdc ECO_HOLDS=$$@ HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 		$(OPENROAD) -log $(BUILD_DIR)/$$*_holds_$(1).log flow/eco_holds.tcl
 endef
@@ -109,13 +125,12 @@ $(eval $(call mode_holds,func))
 $(eval $(call mode_holds,shift))
 
 $(ECO_INPUTS:%=$(BUILD_DIR)/%_clock_nets.txt): $(BUILD_DIR)/%_clock_nets.txt: $(BUILD_DIR)/%.odb $(BUILD_DIR)/%.spef \
-		flow/eco_clock.tcl flow/kit_corner.tcl constraints/func.sdc constraints/dijon_wdrc.sdc
+		$(call src,flow/eco_clock.tcl flow/kit_corner.tcl constraints/func.sdc constraints/dijon_wdrc.sdc)
 	VIEWS_DB=$< ECO_SDC=constraints/func.sdc ECO_CLOCK_NETS=$@ CLOCK_SLEW_TYP=$(ECO_CLOCK_SLEW_TYP) \
 		$(OPENROAD) -log $(BUILD_DIR)/$*_clock.log flow/eco_clock.tcl
 
-ECO_SCRIPTS := flow/eco.tcl flow/eco_size.tcl flow/edge.tcl flow/spef_drop.py flow/clock_slew.tcl flow/hold_chain.tcl \
-	flow/parasitics.tcl flow/kit.tcl \
-	$(SDC_FILE) constraints/dijon_wdrc.sdc
+ECO_SCRIPTS := $(call src,flow/eco.tcl flow/eco_size.tcl flow/edge.tcl flow/spef_drop.py flow/clock_slew.tcl \
+	flow/hold_chain.tcl flow/parasitics.tcl flow/kit.tcl $(SDC_FILE) constraints/dijon_wdrc.sdc)
 eco_inputs = $(addprefix $(BUILD_DIR)/$(1), .odb _slow.spef _fast.spef _holds_func.txt _holds_shift.txt _clock_nets.txt)
 eco_round = ECO_IN=$(1) ECO_OUT=$(2) HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_HOLDS="$(BUILD_DIR)/$(1)_holds_func.txt $(BUILD_DIR)/$(1)_holds_shift.txt" \
@@ -127,16 +142,27 @@ $(BUILD_DIR)/eco1.odb $(BUILD_DIR)/eco1.def $(BUILD_DIR)/eco1.spef &: $(call eco
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.spef &: $(call eco_inputs,eco1) $(ECO_SCRIPTS)
 	$(call eco_round,eco1,final)
 
-$(BUILD_DIR)/cts_%.rpt: $(BUILD_DIR)/cts.odb flow/report_corners.tcl constraints/%.sdc constraints/dijon_wdrc.sdc
+$(BUILD_DIR)/cts_%.rpt: $(BUILD_DIR)/cts.odb $(call src,flow/report_corners.tcl constraints/%.sdc constraints/dijon_wdrc.sdc)
 	REPORT_DB=$< REPORT_SDC=constraints/$*.sdc REPORT_FILE=$@ $(OPENROAD) -log $(BUILD_DIR)/cts_$*.log flow/report_corners.tcl
 
-$(BUILD_DIR)/global_route_%.rpt: $(BUILD_DIR)/global_route.odb flow/report_corners.tcl constraints/%.sdc \
-		constraints/dijon_wdrc.sdc
+$(BUILD_DIR)/global_route_%.rpt: $(BUILD_DIR)/global_route.odb $(call src,flow/report_corners.tcl constraints/%.sdc) \
+		$(call src,constraints/dijon_wdrc.sdc)
 	REPORT_DB=$< REPORT_SDC=constraints/$*.sdc REPORT_FILE=$@ REPORT_SPEF=$(BUILD_DIR)/global_route_CORNER.spef \
 		$(OPENROAD) -log $(BUILD_DIR)/global_route_$*.log flow/report_corners.tcl
 
-check: $(BUILD_DIR)/place.odb flow/check_floorplan.tcl flow/netlist_walk.tcl
+check: $(BUILD_DIR)/place.odb $(call src,flow/check_floorplan.tcl flow/netlist_walk.tcl)
 	CHECK_DB=$< $(OPENROAD) flow/check_floorplan.tcl
+
+# The floorplan check on a copy of the placed block with the west stack 1.44 um
+# apart and bank32_1 moved toward the rows east of it: both must fail.
+check-bad: $(BUILD_DIR)/place.odb $(call src,flow/check_floorplan.tcl tests/floorplan_check/damage.tcl)
+	CHECK_DB=$< DAMAGED_DB=$(BUILD_DIR)/damaged_place.odb $(OPENROAD) tests/floorplan_check/damage.tcl
+	! CHECK_DB=$(BUILD_DIR)/damaged_place.odb $(OPENROAD) flow/check_floorplan.tcl > $(BUILD_DIR)/check_bad.log 2>&1
+	grep -q '^FAIL stack/west: bank64_0 stands 1.44 um above bank64_2' $(BUILD_DIR)/check_bad.log
+	grep -q '^FAIL side/.*1.*u_bank32.*: [1-9][0-9]* rows' $(BUILD_DIR)/check_bad.log
+	grep -q '^FAIL' $(BUILD_DIR)/check_bad.log
+	@echo "PASS check-bad: the damaged floorplan fails the stack gap and the macro side"
+	rm -f $(BUILD_DIR)/damaged_place.odb
 
 early: $(BUILD_DIR)/place.odb
 	signoff run signoff/dijon_wdrc.toml --early $<
@@ -176,6 +202,7 @@ ci-function:
 
 ci-flow: $(BUILD_DIR)/place.odb ir-sources-check
 	CHECK_DB=$< $(OPENROAD) flow/check_floorplan.tcl
+	$(MAKE) --no-print-directory check-bad
 	GATED_DB=$< GATED_SHARE_MIN=90 $(OPENROAD) flow/gated_share.tcl
 	signoff run signoff/dijon_wdrc.toml --early $<
 
@@ -186,10 +213,10 @@ ci: ci-function ci-flow
 # straps cross its supply pins. The list is committed in
 # signoff/ir_sources.toml; ir-sources-check fails when the grid has moved.
 .PHONY: ir-sources ir-sources-check
-ir-sources: $(BUILD_DIR)/pdn.odb flow/ir_sources.tcl
+ir-sources: $(BUILD_DIR)/pdn.odb $(call src,flow/ir_sources.tcl)
 	IR_DB=$< IR_OUT=signoff/ir_sources.toml $(OPENROAD) flow/ir_sources.tcl
 
-ir-sources-check: $(BUILD_DIR)/pdn.odb flow/ir_sources.tcl
+ir-sources-check: $(BUILD_DIR)/pdn.odb $(call src,flow/ir_sources.tcl)
 	IR_DB=$< IR_OUT=$(BUILD_DIR)/ir_sources.toml $(OPENROAD) flow/ir_sources.tcl
 	cmp $(BUILD_DIR)/ir_sources.toml signoff/ir_sources.toml
 
@@ -215,7 +242,7 @@ reset-xcheck: tests/reset_xcheck/dijon_wdrc_xcheck.v $(RTL_FILES)
 	vvp -n -l $(RESET_XCHECK_DIR)/xcheck.log $(RESET_XCHECK_DIR)/xcheck.vvp
 	grep -q '^PASS reset_xcheck' $(RESET_XCHECK_DIR)/xcheck.log
 
-gated-share: $(GATED_DB) flow/gated_share.tcl flow/kit.tcl
+gated-share: $(GATED_DB) $(call src,flow/gated_share.tcl flow/kit.tcl)
 	GATED_DB=$< GATED_SHARE_MIN=$(GATED_SHARE_MIN) $(OPENROAD) flow/gated_share.tcl
 
 # HAND-OFF
@@ -231,7 +258,7 @@ SESSION_VIEWS := $(addprefix $(VIEWS_DIR)/dijon_wdrc, .lef .v _power.v .spef _sl
 gds: $(BUILD_DIR)/$(SIGNOFF_STAGE).gds
 views: $(SESSION_VIEWS) $(VIEWS_DIR)/dijon_wdrc_slow.lib $(VIEWS_DIR)/dijon_wdrc_fast.lib
 
-$(BUILD_DIR)/%.gds: $(BUILD_DIR)/%.def flow/gds.py $(KIT_GDS)
+$(BUILD_DIR)/%.gds: $(BUILD_DIR)/%.def $(call src,flow/gds.py) $(KIT_GDS)
 	$(PYTHON_EXE) flow/gds.py $< $@ $(KIT_GDS)
 
 $(BUILD_DIR)/route.def: $(BUILD_DIR)/route.odb
@@ -240,13 +267,13 @@ $(BUILD_DIR)/route.def: $(BUILD_DIR)/route.odb
 $(VIEWS_DIR):
 	mkdir -p $@
 
-$(SESSION_VIEWS) &: $(SIGNOFF_DB) flow/views.tcl flow/kit.tcl $(VIEWS_SDC) constraints/dijon_wdrc.sdc \
+$(SESSION_VIEWS) &: $(SIGNOFF_DB) $(call src,flow/views.tcl flow/kit.tcl $(VIEWS_SDC) constraints/dijon_wdrc.sdc) \
 		| $(VIEWS_DIR)
 	VIEWS_DB=$< VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_SDC) $(OPENROAD) -log $(VIEWS_DIR)/views.log flow/views.tcl
 
 # Each corner's timing model comes from a session of its own.
-$(VIEWS_DIR)/dijon_wdrc_%.lib: $(VIEWS_DIR)/dijon_wdrc_%.spef $(SIGNOFF_DB) flow/views.tcl \
-		flow/kit_corner.tcl $(VIEWS_SDC) constraints/dijon_wdrc.sdc
+$(VIEWS_DIR)/dijon_wdrc_%.lib: $(VIEWS_DIR)/dijon_wdrc_%.spef $(SIGNOFF_DB) $(call src,flow/views.tcl) \
+		$(call src,flow/kit_corner.tcl $(VIEWS_SDC) constraints/dijon_wdrc.sdc)
 	KIT_CORNER=$* VIEWS_DB=$(SIGNOFF_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_SDC) \
 		$(OPENROAD) -log $(VIEWS_DIR)/dijon_wdrc_$*_lib.log flow/views.tcl
 
@@ -265,12 +292,12 @@ GATE_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcel
 gate-models: $(GATE_MODELS)
 
 # The latch of each clock gate is intended, so its warning is not shown.
-$(GATE_MODELS): flow/gate_models.tcl tests/gate_models/sg13g2_lgcp_1.v tests/gate_models/sg13g2_slgcp_1.v
+$(GATE_MODELS): $(call src,flow/gate_models.tcl tests/gate_models/sg13g2_lgcp_1.v tests/gate_models/sg13g2_slgcp_1.v)
 	mkdir -p $(GATE_MODELS_DIR)
 	GATE_MODELS_DIR=$(GATE_MODELS_DIR) yosys -q -w 'Latch inferred for signal' -l $(GATE_MODELS_DIR)/gate_models.log \
 		-c flow/gate_models.tcl
 
-gate-models-check: $(GATE_MODELS) tests/gate_models/check_models.py
+gate-models-check: $(GATE_MODELS) $(call src,tests/gate_models/check_models.py)
 	$(PYTHON_EXE) tests/gate_models/check_models.py --models $(GATE_MODELS) --liberty $(GATE_LIBERTY) \
 		--kit $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog --work $(GATE_MODELS_DIR)/check
 
@@ -351,36 +378,36 @@ POWER_FILES = POWER_FULL_SAIF=$(POWER_DIR)/workload.saif POWER_HALF_SAIF=$(POWER
 
 .PHONY: power power-check-fails
 
-power: $(addprefix $(POWER_DIR)/, $(addsuffix .saif, $(POWER_RUNS))) flow/power.tcl $(POWER_SPEF)
+power: $(addprefix $(POWER_DIR)/, $(addsuffix .saif, $(POWER_RUNS))) $(call src,flow/power.tcl) $(POWER_SPEF)
 	$(POWER_ENV) $(POWER_FILES) POWER_REPORT=$(POWER_DIR)/power.rpt \
 		$(OPENROAD) -log $(POWER_DIR)/power.log flow/power.tcl
 
 # CELL MODELS
-$(POWER_MODELS): flow/gate_models.tcl $(wildcard tests/gate_models/*.v)
+$(POWER_MODELS): $(call src,flow/gate_models.tcl $(wildcard tests/gate_models/*.v))
 	mkdir -p $(@D)
 	GATE_MODELS_DIR=$(@D) PDK_ROOT=$(PDK_ROOT) TMPDIR=/tmp yosys -q -l $(@D)/gate_models.log -c flow/gate_models.tcl
 
 # RTL WINDOWS
-$(POWER_DIR)/rtl/obj/bench: $(RTL_FILES) tb/dijon_wdrc_tb.sv $(POWER_MODELS)
+$(POWER_DIR)/rtl/obj/bench: $(call src,$(RTL_FILES) tb/dijon_wdrc_tb.sv) $(POWER_MODELS)
 	rm -rf $(POWER_DIR)/rtl/obj
 	mkdir -p $(POWER_DIR)/rtl
 	$(POWER_VERILATOR) --main --Mdir $(POWER_DIR)/rtl/obj $(POWER_SRAM_MODELS) $(POWER_MODELS) $(RTL_FILES) \
 		tb/dijon_wdrc_tb.sv > $(POWER_DIR)/rtl/build.log 2>&1 || { tail -n 20 $(POWER_DIR)/rtl/build.log; exit 1; }
 	$(POWER_MAKE) -C $(POWER_DIR)/rtl/obj > $(POWER_DIR)/rtl/compile.log 2>&1 || { tail -n 20 $(POWER_DIR)/rtl/compile.log; exit 1; }
 
-$(POWER_DIR)/rtl/%.log: $(POWER_DIR)/rtl/obj/bench $(wildcard tests/cases/*/*.hex)
+$(POWER_DIR)/rtl/%.log: $(POWER_DIR)/rtl/obj/bench $(call src,$(wildcard tests/cases/*/*.hex))
 	$< $(POWER_RUN_ARGS) +test=$* > $@.part 2>&1
 	grep -qx 'BENCH PASS' $@.part && ! grep -q 'BENCH FAIL' $@.part || { tail -n 20 $@.part; exit 1; }
 	mv $@.part $@
 
 # NETLIST
-$(POWER_DIR)/netlist.v: $(POWER_DB) tests/power/netlist.tcl
+$(POWER_DIR)/netlist.v: $(POWER_DB) $(call src,tests/power/netlist.tcl)
 	mkdir -p $(@D)
 	POWER_DB=$< POWER_NETLIST=$@ $(OPENROAD) -log $(POWER_DIR)/netlist.log tests/power/netlist.tcl
 
 # Only the design is traced, see tests/power/activity.vlt.
-$(POWER_DIR)/gate/obj/bench: $(POWER_DIR)/netlist.v $(POWER_MODELS) tb/dijon_wdrc_tb.sv tests/power/activity.cpp \
-		tests/power/activity.vlt
+$(POWER_DIR)/gate/obj/bench: $(POWER_DIR)/netlist.v $(POWER_MODELS) $(call src,tb/dijon_wdrc_tb.sv tests/power/activity.cpp) \
+		$(call src,tests/power/activity.vlt)
 	rm -rf $(POWER_DIR)/gate/obj
 	mkdir -p $(POWER_DIR)/gate
 	$(POWER_VERILATOR) --trace-saif --trace-underscore --Mdir $(POWER_DIR)/gate/obj tests/power/activity.vlt \
@@ -408,7 +435,7 @@ $(POWER_DIR)/%.saif: $(POWER_DIR)/gate/obj/bench $(POWER_DIR)/rtl/%.log
 # Each case must make flow/power.tcl fail with its own message: the full
 # and idle files swapped, a tightened bar, a missing file, and an idle file
 # whose solver instances are renamed, so that their pins get no activity.
-power-check-fails: $(addprefix $(POWER_DIR)/, $(addsuffix .saif, $(POWER_RUNS))) flow/power.tcl
+power-check-fails: $(addprefix $(POWER_DIR)/, $(addsuffix .saif, $(POWER_RUNS))) $(call src,flow/power.tcl)
 	! $(POWER_ENV) $(POWER_FILES) POWER_FULL_SAIF=$(POWER_DIR)/idle.saif POWER_IDLE_SAIF=$(POWER_DIR)/workload.saif \
 		POWER_REPORT=$(POWER_DIR)/fault_swapped.rpt $(OPENROAD) flow/power.tcl > $(POWER_DIR)/fault_swapped.log 2>&1
 	grep -q '^POWER FAIL idle / full is' $(POWER_DIR)/fault_swapped.log
@@ -432,10 +459,10 @@ OWN_DIR ?= build/own
 
 .PHONY: signoff gated-share-final check-final
 
-gated-share-final: $(SIGNOFF_DB) flow/gated_share.tcl flow/kit.tcl
+gated-share-final: $(SIGNOFF_DB) $(call src,flow/gated_share.tcl flow/kit.tcl)
 	GATED_DB=$< GATED_SHARE_MIN=$(GATED_SHARE_MIN) $(OPENROAD) flow/gated_share.tcl
 
-check-final: $(SIGNOFF_DB) flow/check_floorplan.tcl flow/netlist_walk.tcl
+check-final: $(SIGNOFF_DB) $(call src,flow/check_floorplan.tcl flow/netlist_walk.tcl)
 	CHECK_DB=$< $(OPENROAD) flow/check_floorplan.tcl
 
 # SIGNOFF_STAGE names the database that is judged, final by default.
