@@ -22,6 +22,8 @@ r09     1d73dc1   ced289f  sign-off     -1.519    -3.45  met      \-    2,771   
 r10     6126978   8fd9d08  global route -0.00     -0.00  0.00     0     \-           not recorded
 r10     6126978   f773cb6  route        -1.021    \-     -0.024   \-    0 (router)   not recorded
 r10     6126978   28f2d18  ECO round 1  -0.800    -1.1   -0.000   \-    0 (router)   not recorded
+r11     6126978   6e7dad3  route        -0.707    \-     -0.972   \-    0 (router)   not recorded
+r11     6126978   6e7dad3  sign-off     +0.236    0      +0.051   \-    0            2.508 (129,620 cells)
 ======= ========= ======== ============ ========= ====== ======== ===== ============ ==========================
 
 Records:
@@ -46,6 +48,8 @@ Records:
 - ``r10_second_layout.rst``: the layout of RTL ``6126978`` with the
   corrected flow: route, ECO rounds that see the wires of the nets they
   change, the macro-side strips, sign-off.
+- ``r11_release.rst``: the stacks 5.22 um apart and rows 2.88 um short of
+  the SRAMs' sides, ``make signoff`` from a clean checkout, SIGNOFF PASS.
 
 The route and ECO round 1 rows of r10 are the flow's own readings of the
 extraction at each corner's capacitance, taken by the ECO round that
@@ -54,3 +58,8 @@ follows, not sign-off's.
 The RTL column of r09 names the netlist's source; r09 was judged against
 RTL ``6126978``. ``runs/signoff.csv`` holds its figures, written by
 ``signoff run --record`` on each group of its checks.
+
+r11 is the first run of ``make signoff`` from a clean checkout, at 12
+threads: its route row gives the ECO's first reading of the extraction at
+each corner (hold at the fast corner), its sign-off row the command's
+figures. Its record is ``r11_release.rst``.
