@@ -38,13 +38,13 @@ Figures of the final block come from run r11: RTL `6126978`, flow
 | clock slew at register pins | 150 ps, typical corner | met, worst 78.7 ps | `signoff` clocks, r11 |
 | sample interval at full load | at most 576 cycles | 576 | bench `workload`, goal passes |
 | latency, input to output register | exactly 800 cycles | 800 in every run (min and max) | bench, goals pass |
-| outputs against the bit-exact model | every output | every output of all runs, on the RTL, the synthesized and the final netlist | `signoff` bench and gatesim, r09 |
-| final netlist against the RTL | equal | rtl: 65,362 of 65,397 points proved, 35 solver product points on random cycles; equiv with the synthesized netlist | `signoff` rtl and equiv, r09 |
+| outputs against the bit-exact model | every output | every output of all runs, on the RTL, the synthesized and the final netlist | `signoff` bench and gatesim, r11 |
+| final netlist against the RTL | equal | rtl: 65,360 of 65,397 points proved, 37 solver product points on random cycles; equiv with the synthesized netlist | `signoff` rtl and equiv, r11 |
 | gains of frame f from frame f+2 | at full load, 8 iterations | met, each solve 16,122 of 18,432 cycles | bench `workload`; solver unit bench |
 | flat-fit response, 200 Hz to 8 kHz | stated in the specification | -1.82 dB, ripple 0.024 dB | `make model-report` |
 | gain ripple, 48.7 Hz tone | filtered by a 20 ms low-pass | 0.10 dB | `make model-report` |
-| mutants | 85% of 30, 70% of 20 | 90%, 80% | `signoff` mutants, r09 |
-| coverage | 90% of lines and branches | 98.8%, 98.4% | `signoff` coverage, r09 |
+| mutants | 85% of 30, 70% of 20 | 90%, 80% | `signoff` mutants, r11 |
+| coverage | 90% of lines and branches | 98.8%, 98.4% | `signoff` coverage, r11 |
 | cells in the synthesized netlist | 62,000 planned, 93,000 allowed | 92,602 logic cells (estimate in the requirements 31,000) | `signoff` size |
 | starting utilization | 54% | 53.9% | floorplan check |
 | outline at RTL freeze | 1.6:1 from the synthesized area | core 2,927.52 x 1,833.30 um, die 2,947.68 x 1,855.98 um (5,470,835 um2) | r08, goal passes |
