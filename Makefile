@@ -481,3 +481,10 @@ signoff: $(SIGNOFF_DB) $(BUILD_DIR)/$(SIGNOFF_STAGE).gds views
 		fi; \
 	done; \
 	exit $$status
+
+# The kit's extra DRC rules on the final GDS, which signoff/dijon_wdrc.toml
+# leaves out as a release of a block over 10,000 cells does. Their flat
+# front-end part runs for hours, so this is a target of its own.
+.PHONY: drc-extra
+drc-extra: $(BUILD_DIR)/final.gds
+	signoff run signoff/extra_rules.toml --only drc --out build/signoff-extra $(SIGNOFF_ARGS)
