@@ -24,6 +24,7 @@ r10     6126978   f773cb6  route        -1.021    \-     -0.024   \-    0 (route
 r10     6126978   28f2d18  ECO round 1  -0.800    -1.1   -0.000   \-    0 (router)   not recorded
 r11     6126978   6e7dad3  route        -0.707    \-     -0.972   \-    0 (router)   not recorded
 r11     6126978   6e7dad3  sign-off     +0.236    0      +0.051   \-    0            2.508 (129,620 cells)
+r12     6126978   6e7dad3  sign-off     +0.236    0      +0.051   \-    0            2.508 (equal to r11)
 ======= ========= ======== ============ ========= ====== ======== ===== ============ ==========================
 
 Records:
@@ -50,6 +51,9 @@ Records:
   change, the macro-side strips, sign-off.
 - ``r11_release.rst``: the stacks 5.22 um apart and rows 2.88 um short of
   the SRAMs' sides, ``make signoff`` from a clean checkout, SIGNOFF PASS.
+- ``r12_release.rst``: one ``make signoff`` in a clean checkout of ``0748e88``,
+  SIGNOFF PASS with the lock compared and every own check passing; an exact
+  repeat of r11. The extra DRC rules on its pre-ECO GDS did not end.
 
 The route and ECO round 1 rows of r10 are the flow's own readings of the
 extraction at each corner's capacitance, taken by the ECO round that

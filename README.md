@@ -10,54 +10,55 @@ through an 8-bit ring on its own clock.
 
 ![Routed block](doc/layout_routed.png)
 
-The picture is the final block of run r11 (`flow/picture.py` on
-`final.def`): the four 512x64 banks in two stacks on the west and east
+The picture is the final block of runs r11 and r12, which are equal
+(`flow/picture.py` on `final.def`): the four 512x64 banks in two stacks on the west and east
 sides, the 512x32 banks at the corners of the north and south edges,
 standard and fill cells in blue.
 
-**Status: signed off.** `make signoff` rebuilt the block from a clean
-checkout of `6e7dad3` (run r11): synthesis, layout, two ECO rounds, GDS and
-views, then `signoff run` and the project's own checks. With the three
-pending rows that nothing failed under removed (`a2a24e1`), `signoff run
-signoff/dijon_wdrc.toml` on that build printed SIGNOFF PASS (29 checks, the
-lock compared), and reset-xcheck, scan-flush, power, gated-share-final and
-check-final passed. The RTL was frozen at `1d73dc1`; `6126978` changed the
+**Status: signed off.** One `make signoff` in a clean checkout of
+`0748e88` (run r12) rebuilt the block: synthesis, layout, two ECO rounds,
+GDS and views, then `signoff run signoff/dijon_wdrc.toml`, which printed
+SIGNOFF PASS (29 checks, the lock compared), and the project's own checks
+(reset-xcheck, scan-flush, power, gated-share-final and check-final
+passed). r12 repeats r11 (`6e7dad3`) exactly at 12 threads: the same
+recorded figures and a byte-equal layout picture. The RTL was frozen at `1d73dc1`; `6126978` changed the
 write mask after freeze for the rtl check.
 
 ## Targets and results
 
-Figures of the final block come from run r11: RTL `6126978`, flow
-`6e7dad3`, sign-off 1.6d on `build/flow/final.odb` at `a2a24e1`
-(runs/r11_release.rst). Rows marked r09 are from the earlier layout.
+Figures of the final block come from run r12: RTL `6126978`, flow
+`6e7dad3`, built and signed off (1.6d) in one `make signoff` at `0748e88`
+(runs/r12_release.rst); r11 gave the same figures. Rows marked r11 were read
+from r11's reports. Rows marked r09 are from the earlier layout.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| compute clock, slow corner, 5% OCV | 8.333 ns | setup WNS +0.236 ns | `signoff` slack, r11 |
-| hold, both modes, every corner | no violation | met, worst +0.051 ns at the fast corner | `signoff` slack, r11 |
-| slew, capacitance, fanout | the kit's limits, 300 fF | met; worst 2.476 of 2.507 ns, 296.7 fF, fanout 7 of 8 | `signoff` electrical, r11 |
-| clock slew at register pins | 150 ps, typical corner | met, worst 78.7 ps | `signoff` clocks, r11 |
+| compute clock, slow corner, 5% OCV | 8.333 ns | setup WNS +0.236 ns | `signoff` slack, r12 |
+| hold, both modes, every corner | no violation | met, worst +0.051 ns at the fast corner | `signoff` slack, r12 |
+| slew, capacitance, fanout | the kit's limits, 300 fF | met; worst 2.476 of 2.507 ns, 296.7 fF, fanout 7 of 8 | `signoff` electrical, r12 |
+| clock slew at register pins | 150 ps, typical corner | met, worst 78.7 ps | `signoff` clocks, r12 |
 | sample interval at full load | at most 576 cycles | 576 | bench `workload`, goal passes |
 | latency, input to output register | exactly 800 cycles | 800 in every run (min and max) | bench, goals pass |
-| outputs against the bit-exact model | every output | every output of all runs, on the RTL, the synthesized and the final netlist | `signoff` bench and gatesim, r11 |
+| outputs against the bit-exact model | every output | every output of all runs, on the RTL, the synthesized and the final netlist | `signoff` bench and gatesim, r12 |
 | final netlist against the RTL | equal | rtl: 65,360 of 65,397 points proved, 37 solver product points on random cycles; equiv with the synthesized netlist | `signoff` rtl and equiv, r11 |
 | gains of frame f from frame f+2 | at full load, 8 iterations | met, each solve 16,122 of 18,432 cycles | bench `workload`; solver unit bench |
 | flat-fit response, 200 Hz to 8 kHz | stated in the specification | -1.82 dB, ripple 0.024 dB | `make model-report` |
 | gain ripple, 48.7 Hz tone | filtered by a 20 ms low-pass | 0.10 dB | `make model-report` |
-| mutants | 85% of 30, 70% of 20 | 90%, 80% | `signoff` mutants, r11 |
-| coverage | 90% of lines and branches | 98.8%, 98.4% | `signoff` coverage, r11 |
+| mutants | 85% of 30, 70% of 20 | 90%, 80% | `signoff` mutants, r12 |
+| coverage | 90% of lines and branches | 98.8%, 98.4% | `signoff` coverage, r12 |
 | cells in the synthesized netlist | 62,000 planned, 93,000 allowed | 92,602 logic cells (estimate in the requirements 31,000) | `signoff` size |
 | starting utilization | 54% | 53.9% | floorplan check |
 | outline at RTL freeze | 1.6:1 from the synthesized area | core 2,927.52 x 1,833.30 um, die 2,947.68 x 1,855.98 um (5,470,835 um2) | r08, goal passes |
 | final cells and utilization | | 129,620 cells, 2.508 mm2, 63.9% of the core | `signoff` placement, r11 |
-| flops behind clock gates | at least 90% | 99.44% (20,919 of 21,037) on the final block | `make gated-share-final`, r11 |
-| idle power / full load | at most 15% | 3.56% (3.30 of 92.71 mW, standard cells, typical corner, extracted) | `make power`, r11 |
-| half-load power / full load | at most 60% | 50.95% (47.24 of 92.71 mW); SRAMs 22.40 mW at full load, not judged | `make power`, r11 |
-| static IR drop | 3% per rail | 0.069% on VDD, 0.045% on VSS, fed at the 696 points a net where 150 um TopMetal2 straps cross the TopMetal1 pins | `signoff` ir, r11 |
-| LVS | clean | 11 of 11 items pass: 317,611 instances, 129,766 nets and 76 ports compared, SRAMs as black boxes | `signoff` lvs, r11 |
-| DRC | clean | 0 markers with the main deck; the kit's extra rules not run (below) | `signoff` drc, r11 |
-| antennas | clean | no violation | `signoff` antenna, r11 |
-| router rules, opens, shorts | clean | no marker, no open or short | `signoff` routing, r11 |
-| scan chains | every chain flushes | 8 of 8 chains | `make scan-flush`, r11 |
+| flops behind clock gates | at least 90% | 99.44% (20,919 of 21,037) on the final block | `make gated-share-final`, r12 |
+| idle power / full load | at most 15% | 3.56% (3.30 of 92.71 mW, standard cells, typical corner, extracted) | `make power`, r12 |
+| half-load power / full load | at most 60% | 50.95% (47.24 of 92.71 mW); SRAMs 22.40 mW at full load, not judged | `make power`, r12 |
+| static IR drop | 3% per rail | 0.069% on VDD, 0.045% on VSS, fed at the 696 points a net where 150 um TopMetal2 straps cross the TopMetal1 pins | `signoff` ir, r12 |
+| LVS | clean | 11 of 11 items pass: 317,611 instances, 129,766 nets and 76 ports compared, SRAMs as black boxes | `signoff` lvs, r12 |
+| DRC | clean | 0 markers with the main deck; the kit's extra rules not run (below) | `signoff` drc, r12 |
+| antennas | clean | no violation | `signoff` antenna, r12 |
+| router rules, opens, shorts | clean | no marker, no open or short | `signoff` routing, r12 |
+| scan chains | every chain flushes | 8 of 8 chains | `make scan-flush`, r12 |
 
 ## Closed and open
 
@@ -101,15 +102,17 @@ Open:
 - Sign-off leaves out the kit's extra DRC rules (`decks.extra_rules =
   false` in `signoff/dijon_wdrc.toml`), as a release of a block over 10,000
   cells does: their flat front-end part alone took 10,292 s on r09's GDS.
-  On r09 they found NW.f, NW.d, NW.a and NW.c markers at the SRAMs' sides,
-  where r11's floorplan keeps rows 2.88 um away; r11's GDS has not been
-  checked with them.
-- r11's sign-off that printed SIGNOFF PASS ran on the build of the release
-  run after `make check-bad` had rebuilt `synth.v` and the placed block
-  there from the same sources (r11 record); `final.odb` was not touched.
+  `make drc-extra` runs them through `signoff run --only drc` with
+  `signoff/extra_rules.toml`. It has not been run on the final GDS. On
+  r12's routed GDS before the ECO rounds (`-D stage=route`), the main
+  deck's parts ended with no marker, but the maximal deck (single-threaded,
+  flat) had not ended after 2 h 45 min when the session stopped, so the
+  extra rules have judged no GDS of this floorplan. On r09 they found NW.f,
+  NW.d, NW.a and NW.c markers at the SRAMs' sides, where the floorplan since
+  r11 keeps rows 2.88 um away.
 - The flow's own hold reading in the first ECO round (-0.700 ns) is taken
   before its hold chains are routed; sign-off reads hold met.
-- Sign-off's own power figure (48.19 mW) averages the whole workload run,
+- Sign-off's own power figure (48.74 mW, r12) averages the whole workload run,
   fitting load included; `make power` judges the traffic window.
 - The power grid draws Metal5 only over the SRAMs, not across the core as the
   plan says, because pdngen dropped the rails' vias with full-width Metal5
@@ -126,6 +129,15 @@ Open:
   the standard-cell power at full load. Enables launched deep in a gated
   branch and captured at a gate near the root lose that latency, which is
   where the last setup misses sit.
+- SRAM clock pins are kept out of the latency balance (`doc/plan.rst`,
+  Clock tree) rather than balanced against their capture registers: at the
+  slow corner each SRAM clock arrives 0.18 to 0.49 ns ahead of the registers
+  that capture its read data (r12, global route, `flow/report_corners.tcl`),
+  which adds to the read path's slack (worst 0.877 ns there) and to the hold
+  margin of the SRAM inputs.
+- The coarse clock gates (one per lane, bank wrapper, solver and ring
+  parser) are the first sinks of the clock tree, but no flow step pulls them
+  toward the root: the placer puts each beside the registers it gates.
 - The bench takes about 46 s of CPU, over the 40 s that keeps gatesim and
   mutants quick.
 
@@ -142,6 +154,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make tree cts global_route route eco` | clock tree and balance, repair, global route, detailed route, two ECO rounds into `eco1.odb` and `final.odb` |
 | `make gds views` | the GDS, and the LEF, netlist, SPEF, SDC and per-corner Liberty views in `build/views/` |
 | `make signoff` | rebuilds what is missing, runs `signoff run signoff/dijon_wdrc.toml` in full and the own checks; `SIGNOFF_STAGE=route` judges `route.odb` instead of `final.odb` |
+| `make drc-extra` | the kit's extra DRC rules on the final GDS, through `signoff run --only drc` (hours) |
 | `make model-report` | the flat-fit and 50 Hz figures of the specification |
 
 `build/` may be a link to a folder elsewhere. A stage is redone when a source's content changes, not its date (checksums under `build/flow/sources`). Run records are in `runs/`.
