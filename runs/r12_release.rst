@@ -65,6 +65,6 @@ one and rerouted nets in both), and at 20:55::
 
 The main deck's three parts (wells, front end, back end) ended by 21:49
 with no marker. The kit's maximal deck, flat and single-threaded, started
-at 21:05 and had not ended at 23:50, when the session stopped; it left no
+at 21:05 and had not ended at 00:00, when the session stopped; it left no
 verdict. The extra rules therefore remain unchecked on any GDS of this
 floorplan (README, Open).

@@ -106,7 +106,7 @@ Open:
   `signoff/extra_rules.toml`. It has not been run on the final GDS. On
   r12's routed GDS before the ECO rounds (`-D stage=route`), the main
   deck's parts ended with no marker, but the maximal deck (single-threaded,
-  flat) had not ended after 2 h 45 min when the session stopped, so the
+  flat) had not ended after 2 h 55 min when the session stopped, so the
   extra rules have judged no GDS of this floorplan. On r09 they found NW.f,
   NW.d, NW.a and NW.c markers at the SRAMs' sides, where the floorplan since
   r11 keeps rows 2.88 um away.
