@@ -27,6 +27,13 @@ Numbers that set the design
 - Latency from the input register to the output register is 800 cycles.
 - ``LANES`` = 8. Four banks serve two lanes each, and every other count leaves
   a pass longer than 512 cycles or a lane without a bank.
+- The planned size is the first synthesis of the full RTL (run r01): 92,602
+  logic cells, buffers and ties aside, about three times the requirements'
+  estimate of 31,000, because the lanes' accumulators and the solver's band
+  registers take 21,037 flops. The limits plan 185,000 cells, about twice
+  that count, and the size check allows 1.5 times the plan. The die may not
+  exceed 5,470,836 um2, the outline that 54% starting utilization gave at RTL
+  freeze.
 
 Filter arithmetic
 -----------------
@@ -525,6 +532,14 @@ Timing budgets
 Slow corner 1.08 V, 125 C, with 5% OCV derates early and late, setup
 uncertainty 250 ps, hold uncertainty 50 ps. Hold is also met at the fast
 corner.
+
+Every net, in every mode, has a transition of at most 1.5 ns at the slow
+corner. The kit's own limit of 2.507 ns is the last point of the Liberty
+tables, where a cell's delay is extrapolated, and 1.5 ns (18% of the 8.333 ns
+period) keeps every input slew between the tables' points. Nets that a mode
+holds static, such as ``scan_en`` and ``test_mode``, are repaired to the same
+limit in the flow's own timing mode, which leaves them free. Clock pins keep
+their tighter limit of 150 ps at the typical corner.
 
 ===================================== ==============================================
 path                                  budget and answer

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000
+cells = 185000
 
 [limits]
 ir_drop_pct = 3
@@ -74,3 +74,7 @@ min = 800
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 800
+
+[[goal]]
+figure = "die_area_um2"
+max = 5470836
