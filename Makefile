@@ -466,14 +466,20 @@ check-final: $(SIGNOFF_DB) $(call src,flow/check_floorplan.tcl flow/netlist_walk
 	CHECK_DB=$< $(OPENROAD) flow/check_floorplan.tcl
 
 # SIGNOFF_STAGE names the database that is judged, final by default.
+# RELEASE=1 judges at the release bars (signoff run --release): the record
+# in runs/signoff.csv is compared, and no check, own ones included, may stay
+# open on the pending list.
+RELEASE ?= 0
+RELEASE_ARGS := $(if $(filter 1,$(RELEASE)),--release)
+
 signoff: $(SIGNOFF_DB) $(BUILD_DIR)/$(SIGNOFF_STAGE).gds views
 	mkdir -p $(OWN_DIR)
 	status=0; \
-	signoff run signoff/dijon_wdrc.toml -D stage=$(SIGNOFF_STAGE) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/dijon_wdrc.toml -D stage=$(SIGNOFF_STAGE) $(RELEASE_ARGS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 		if $(MAKE) --no-print-directory $$check > $(OWN_DIR)/$$check.log 2>&1; then \
 			echo "PASS  $$check"; \
-		elif grep -q "^$$check " signoff/pending 2>/dev/null; then \
+		elif [ "$(RELEASE)" != 1 ] && grep -q "^$$check " signoff/pending 2>/dev/null; then \
 			echo "OPEN  $$check, listed in signoff/pending ($(OWN_DIR)/$$check.log)"; \
 		else \
 			echo "FAIL  $$check ($(OWN_DIR)/$$check.log)"; \

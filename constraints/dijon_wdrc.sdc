@@ -36,6 +36,13 @@ if {$mode eq "func"} {
     set_false_path -hold -from [get_ports {scan_en test_mode}]
 }
 
+# DESIGN RULES
+# Every net, clock or data, in every mode, is held to 1.5 ns of transition,
+# well inside the Liberty tables, whose last point (2.507 ns) is also the
+# kit's own limit. Nets that case analysis holds static are repaired to it
+# in the flow's mode, where scan_en and test_mode are free.
+set_max_transition 1.5 [current_design]
+
 # BOUNDARY
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
@@ -99,18 +106,30 @@ if {$mode ne "shift"} {
 }
 
 # RESETS
-# rst_n and ring_rst_n are asynchronous. They reach their two-flop
-# synchronizers, and in shift mode the reset pins of the flops through the
-# test bypass. Both are bounded rather than timed against a clock, and have
-# no hold check.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+# rst_n and ring_rst_n are asynchronous and reach only their two-flop
+# synchronizers in functional mode, so they are bounded rather than timed
+# against a clock, and have no hold check. The flow leaves test_mode free,
+# so its bound also covers the bypass to every reset pin. While the chains
+# shift, the tester holds both resets released, since through the bypass
+# they would clear every flop.
+if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
+} else {
+    set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+    set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+}
 
 # CLOCK DOMAIN CROSSINGS
 # clk and ring_clk are asynchronous and meet only in the two FIFOs (Gray
-# pointers, words read from the entries) and in the reset and wake
-# synchronizers. Every such path is bounded to 8 ns, and has no hold check.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# pointers, words read from the entries), the link handshake and the reset
+# synchronizers. Paths from these registers into the other domain are
+# bounded to 8 ns and have no hold check. They are named one by one, so
+# that any other path between the clocks is timed and fails.
+set compute_crossings [get_cells {u_reply_fifo.write_gray*_reg u_reply_fifo.entry*_reg \
+    u_request_fifo.read_gray*_reg u_regs.compute_link_up_reg u_compute_reset_sync.core_stage_reg}]
+set ring_crossings [get_cells {u_request_fifo.write_gray*_reg u_request_fifo.entry*_reg \
+    u_reply_fifo.read_gray*_reg u_ring.link_ack_reg u_ring_reset_sync.core_stage_reg}]
+set_max_delay 8.0 -ignore_clock_latency -from $compute_crossings -to [get_clocks ring_clk]
+set_max_delay 8.0 -ignore_clock_latency -from $ring_crossings -to [get_clocks clk]
+set_false_path -hold -from $compute_crossings -to [get_clocks ring_clk]
+set_false_path -hold -from $ring_crossings -to [get_clocks clk]

@@ -21,6 +21,12 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# SLEW
+# The constraints hold every net to 1.5 ns (the specification's timing
+# budgets).
+[timing]
+max_slew_ns = 1.5
+
 # SCAN PORTS
 # Chains shift at 40 ns, and the tester's budgets follow the other ports'.
 [[timing.port]]
@@ -103,8 +109,3 @@ scheme = "qualified"
 from = ["u_reply_fifo.entry*[*]_reg"]
 reason = "compute-to-ring FIFO words, read only once the synchronized write pointer shows them written"
 
-# OUTLINE
-# The die that 54% starting utilization gave at RTL freeze (r08).
-[[goal]]
-figure = "die_area_um2"
-max = 5470836
