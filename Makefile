@@ -451,6 +451,21 @@ power-check-fails: $(addprefix $(POWER_DIR)/, $(addsuffix .saif, $(POWER_RUNS)))
 	grep -q '^POWER FAIL idle: .* of pins annotated' $(POWER_DIR)/fault_renamed.log
 	@echo "power-check-fails: the four faulty inputs fail as they should"
 
+# EXCEPTIONS
+# Endpoints that each exception covers on the judged block, by mode.
+.PHONY: exceptions
+exceptions: $(BUILD_DIR)/exceptions_func.txt $(BUILD_DIR)/exceptions_shift.txt
+
+$(BUILD_DIR)/exceptions_%.txt: $(SIGNOFF_DB) $(call src,flow/exceptions.tcl flow/kit.tcl constraints/%.sdc constraints/dijon_wdrc.sdc)
+	REPORT_DB=$< REPORT_MODE=$* REPORT_FILE=$@ $(OPENROAD) -log $(BUILD_DIR)/exceptions_$*.log flow/exceptions.tcl
+
+# WORST PATHS
+# Excerpts of the last sign-off run's timing reports.
+.PHONY: worst-paths
+worst-paths: $(call src,flow/worst_paths.py)
+	$(PYTHON_EXE) flow/worst_paths.py build/signoff/dijon_wdrc/timing $(BUILD_DIR)/worst_paths.txt
+	cat $(BUILD_DIR)/worst_paths.txt
+
 # SIGN-OFF
 # The command judges the routed block, and the project's own checks follow.
 # A miss of an own check counts only where signoff/pending does not list it.

@@ -557,6 +557,46 @@ crossings                             ``set_max_delay`` 8 ns, no hold check
 SRAM ``A_DIN`` and ``A_BM`` hold      up to 1.05 ns (slow), repaired with delay cells
 ===================================== ==============================================
 
+Exceptions
+~~~~~~~~~~
+
+Each exception of the constraints is listed below with the endpoints whose
+worst path it covers on the final block (``make exceptions``, counted on
+r12's final database). None of them lies inside one clock, so none needs a
+proof of a multicycle path. Paths between ``clk`` and ``ring_clk`` are
+excepted only from the registers that the crossings table of the sign-off
+configuration names, and a count of zero other paths between the clocks is
+part of the report.
+
+====================================== ===== ========= ==================================================
+exception                              mode  endpoints reason and evidence
+====================================== ===== ========= ==================================================
+``scan_en``, ``test_mode`` held at 0   func  \-        functional mode; the gated-flop and gate-level
+                                                       runs hold them the same way
+``scan_en``, ``test_mode`` held at 1   shift \-        shift mode; ``make scan-flush`` shifts every chain
+``rst_n``, ``ring_rst_n`` held at 1    shift \-        the tester keeps both resets released while the
+                                                       chains shift, since the bypass would clear every
+                                                       flop; the reset tree is timed in ``func`` as
+                                                       recovery and removal from the synchronizers
+``rst_n``, ``ring_rst_n``: 8 ns,       func  5         asynchronous inputs into their two-flop
+no hold                                                synchronizers (sign-off crossings, reset scheme)
+``scan_in``: 8 ns, no hold             func  9         reaches only scan inputs that ``scan_en``
+                                                       deselects
+``scan_out``: 8 ns                     func  8         repeats a register that nothing outside reads
+``s_axis_*``, ``ring_in_*``: 8 ns,     shift 29        the tester holds them while the chains shift
+no hold
+``m_axis_*``, ``ring_out_*``: 8 ns     shift 26        carry shifted data that the tester ignores
+``clk`` to ``ring_clk`` crossings:     func, 74, 71    Gray pointers, link flag, compute reset and the
+8 ns, no hold                          shift           reply FIFO's words (sign-off crossings, bench
+                                                       runs ``ring_rules`` and ``ring_rst``)
+``ring_clk`` to ``clk`` crossings:     func, 95, 94    Gray pointers, link acknowledge, ring reset and
+8 ns, no hold                          shift           the request FIFO's words, read only once the
+                                                       synchronized write pointer shows them written
+====================================== ===== ========= ==================================================
+
+The flow's own mode leaves ``scan_en`` and ``test_mode`` free, bounded at
+8 ns without hold, so that their nets are buffered and repaired.
+
 Units
 -----
 
