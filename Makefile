@@ -199,6 +199,7 @@ ci-function:
 	$(MAKE) generated-check
 	$(MAKE) function
 	$(MAKE) reset-xcheck
+	$(MAKE) power-intent
 
 ci-flow: $(BUILD_DIR)/place.odb ir-sources-check
 	CHECK_DB=$< $(OPENROAD) flow/check_floorplan.tcl
@@ -469,7 +470,7 @@ worst-paths: $(call src,flow/worst_paths.py)
 # SIGN-OFF
 # The command judges the routed block, and the project's own checks follow.
 # A miss of an own check counts only where signoff/pending does not list it.
-OWN_CHECKS := reset-xcheck scan-flush power gated-share-final check-final
+OWN_CHECKS := reset-xcheck power-intent scan-flush power gated-share-final check-final
 OWN_DIR ?= build/own
 
 .PHONY: signoff gated-share-final check-final
@@ -509,3 +510,5 @@ signoff: $(SIGNOFF_DB) $(BUILD_DIR)/$(SIGNOFF_STAGE).gds views
 .PHONY: drc-extra
 drc-extra: $(BUILD_DIR)/final.gds
 	signoff run signoff/extra_rules.toml --only drc --out build/signoff-extra $(SIGNOFF_ARGS)
+
+include tests/power_intent/rules.mk

@@ -109,3 +109,17 @@ scheme = "qualified"
 from = ["u_reply_fifo.entry*[*]_reg"]
 reason = "compute-to-ring FIFO words, read only once the synchronized write pointer shows them written"
 
+
+# POWER INTENT
+# The design bench cannot see clock gating or operand isolation, so two
+# mutants that break them are planted here for the own check make
+# power-intent, which must fail on each.
+[[fault]]
+patch = "tests/faults/mutant15_lane_clock.patch"
+command = "make power-intent"
+says = "clock gate open with no work"
+
+[[fault]]
+patch = "tests/faults/mutant99_idle_slot_operands.patch"
+command = "make power-intent"
+says = "operand registers loaded in a slot that carries no product"
