@@ -1,0 +1,65 @@
+r15: layout with every net held to 1.5 ns
+=========================================
+
+Sign-off of r12 read its worst slew at 2.476 ns against the kit's 2.507 ns,
+the last point of the Liberty tables, where delays are extrapolated. The
+nets over 1.5 ns were read on r12's final database (slow corner, RC 12% up,
+``set_max_transition 1.5`` added to the sign-off constraints in a probe):
+246 nets in ``func``, the same set in ``shift`` and in the flow's mode, where
+``scan_en`` and ``test_mode`` are free. None of the latter two was over.
+
+======================================= ===== =====================================================
+driver                                  nets  what it drives
+======================================= ===== =====================================================
+``sg13g2_nor4_1``                       111   the band clock gates' enables (``a_energy`` or
+                                              ``a_spread`` with ``m2_index == BAND``, 107 nets),
+                                              ``load_synth_state``, ``u_out.release_now``
+``sg13g2_buf_1``                        45    repeaters of placement's repair on wires up to 890 um
+``sg13g2_sdfrbpq_1``, ``_2``            34    flops on long or loaded nets (``bank64_rdata``,
+                                              ``cfg_wdata``, bank capture data)
+``nand2_1``, ``o21ai_1``, ``a221oi_1``,  56    single-stage logic on wires of 300 to 500 um
+``nand3b_1`` and others
+======================================= ===== =====================================================
+
+Of the 246, 43 were over 2.0 ns, 79 between 1.75 and 2.0 and 124 between
+1.5 and 1.75. The worst were the band gates' enables, a weak four-input NOR
+driving the gate's ``GATE`` pin and its neighbour across the lane::
+
+    2.49  g_tile[0].g_lane[0].u_lane.g_band[1].u_gate_spread.enable  sg13g2_nor4_1  2 loads
+    2.46  g_tile[3].g_lane[1].u_lane.g_band[5].u_gate_energy.enable  sg13g2_nor4_1  2 loads
+    2.33  _052672_                                                   sg13g2_a21oi_1 1 load, 440 um
+
+Fix
+---
+
+``constraints/dijon_wdrc.sdc`` now sets ``set_max_transition 1.5`` on the
+design, in every mode, and ``signoff/dijon_wdrc.toml`` sets
+``timing.max_slew_ns = 1.5``, so that sign-off's electrical check holds the
+SDC's limit. The flow needed no new step: placement, global route and both
+ECO rounds already run ``repair_design``, and the ECO rounds size each
+driver on its extracted load (``flow/eco_size.tcl``). The specification's
+timing budgets state the limit and its reason.
+
+The same commit (``0e1ab20``) holds both resets released by case analysis
+in ``shift`` instead of bounding them, and names the crossing registers in
+the clock-domain bounds (see the specification's exceptions table).
+
+Run
+---
+
+``make signoff THREADS=12 SIGNOFF_ARGS="-j 12 --record -v"`` in a clean
+checkout of ``0e1ab20`` with an empty build folder, from 01:29.
+
+=============== ======= ======================================== ====================================
+stage           ended   r15 flow reading                         r12 at the same stage
+=============== ======= ======================================== ====================================
+placement       02:10   18 slew violations repaired              3 repaired
+clock tree      02:35   setup -0.17 ns, 4,032 hold buffers       -0.05 ns, 4,829
+global route    02:53   0.00 ns setup, 0.00 ns hold after repair -0.03 ns, -0.12 ns
+route           03:56   -0.590 ns setup, -0.451 ns hold          -0.707 ns, -0.972 ns
+ECO round 1     05:10   6 drivers over a limit after repair      28
+final           06:05   3 pins over a limit before legalization  6
+GDS             06:07
+=============== ======= ======================================== ====================================
+
+The layout picture of r15's final block shows the same floorplan as r12.

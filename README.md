@@ -117,10 +117,14 @@ Open:
 - The power grid draws Metal5 only over the SRAMs, not across the core as the
   plan says, because pdngen dropped the rails' vias with full-width Metal5
   straps (r04).
-- The block is three times the estimated cell count (r01), so the
-  synthesized netlist sits 0.4% under the size bar.
-- Seven mutants survive with reasons in r03. Mutants 20 and 92 move timing
-  that the specification leaves free.
+- The block is three times the requirements' estimate of 31,000 cells
+  (r01). The limits now plan 185,000 cells, about twice r01's count.
+- Mutants survive the sign-off's draw with reasons in r03 and r16. Mutants 15
+  and 99 break only clock gating and operand isolation, which the design
+  bench cannot see; `make power-intent` catches both, and sign-off plants
+  them as faults, but its own mutant runs still count them as survivors.
+  Mutant 92 (r16) lets the ring side reopen without the compute side's flush
+  handshake, which no run of the bench can show at the clock phases it uses.
 - A full-load solve with eight iterations takes 16,122 of 18,432 cycles
   (12.5% margin), bound by the once-per-sample bank window for its table
   reads.
@@ -149,11 +153,15 @@ the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make -j2 ci` | the test command: model check, regeneration check of the vectors, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset check, flow through placement, floorplan and scan check and its failure on a damaged copy (`check-bad`), gating share, `signoff run --early` on the placed database |
+| `make -j2 ci` | the test command: model check, regeneration check of the vectors, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset check, the power-intent check, flow through placement, floorplan and scan check and its failure on a damaged copy (`check-bad`), gating share, `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, power grid and placement into `build/flow/` |
 | `make tree cts global_route route eco` | clock tree and balance, repair, global route, detailed route, two ECO rounds into `eco1.odb` and `final.odb` |
 | `make gds views` | the GDS, and the LEF, netlist, SPEF, SDC and per-corner Liberty views in `build/views/` |
 | `make signoff` | rebuilds what is missing, runs `signoff run signoff/dijon_wdrc.toml` in full and the own checks; `SIGNOFF_STAGE=route` judges `route.odb` instead of `final.odb` |
+| `make signoff RELEASE=1` | the same at the release bars (`signoff run --release`): the record in `runs/signoff.csv` is compared, and no check, own ones included, may stay open on `signoff/pending` |
+| `make power-intent` | the lanes' clock gates and operand isolation checked by assertions bound into the RTL, on the `workload` and `ring_rules` runs |
+| `make exceptions` | the endpoints that each timing exception covers on the judged block, by mode |
+| `make worst-paths` | excerpts of the last sign-off run's worst setup and hold paths |
 | `make drc-extra` | the kit's extra DRC rules on the final GDS, through `signoff run --only drc` (hours) |
 | `make model-report` | the flat-fit and 50 Hz figures of the specification |
 
