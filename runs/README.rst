@@ -25,6 +25,8 @@ r10     6126978   28f2d18  ECO round 1  -0.800    -1.1   -0.000   \-    0 (route
 r11     6126978   6e7dad3  route        -0.707    \-     -0.972   \-    0 (router)   not recorded
 r11     6126978   6e7dad3  sign-off     +0.236    0      +0.051   \-    0            2.508 (129,620 cells)
 r12     6126978   6e7dad3  sign-off     +0.236    0      +0.051   \-    0            2.508 (equal to r11)
+r15     6126978   0e1ab20  global route 0.00      0.00   0.00     0     \-           not recorded
+r15     6126978   0e1ab20  route        -0.590    \-     -0.451   \-    0 (router)   not recorded
 ======= ========= ======== ============ ========= ====== ======== ===== ============ ==========================
 
 Records:
@@ -54,6 +56,14 @@ Records:
 - ``r12_release.rst``: one ``make signoff`` in a clean checkout of ``0748e88``,
   SIGNOFF PASS with the lock compared and every own check passing; an exact
   repeat of r11. The extra DRC rules on its pre-ECO GDS did not end.
+- ``r13_extra_rules.rst``: the kit's extra DRC rules on r12's final GDS;
+  the main deck's parts clean, the maximal deck unfinished.
+- ``r14_release_mode_r12.rst``: the release-mode sign-off of r12's build,
+  stopped by the out-of-memory killer.
+- ``r15_transition_limit.rst``: the nets r12 left over 1.5 ns and their
+  drivers, the limit in the constraints, and the layout built with it.
+- ``r16_power_intent.rst``: the power-intent check, mutants 15 and 99 as
+  sign-off faults, and mutants 19, 92 and 102.
 
 The route and ECO round 1 rows of r10 are the flow's own readings of the
 extraction at each corner's capacitance, taken by the ECO round that

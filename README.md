@@ -15,27 +15,32 @@ The picture is the final block of runs r11 and r12, which are equal
 sides, the 512x32 banks at the corners of the north and south edges,
 standard and fill cells in blue.
 
-**Status: signed off.** One `make signoff` in a clean checkout of
-`0748e88` (run r12) rebuilt the block: synthesis, layout, two ECO rounds,
-GDS and views, then `signoff run signoff/dijon_wdrc.toml`, which printed
-SIGNOFF PASS (29 checks, the lock compared), and the project's own checks
-(reset-xcheck, scan-flush, power, gated-share-final and check-final
-passed). r12 repeats r11 (`6e7dad3`) exactly at 12 threads: the same
-recorded figures and a byte-equal layout picture. The RTL was frozen at `1d73dc1`; `6126978` changed the
-write mask after freeze for the rtl check.
+**Status: not signed off on the current constraints.** The last block
+signed off is r12's: one `make signoff` in a clean checkout of `0748e88`
+printed SIGNOFF PASS (29 checks, the lock compared) and passed every own
+check, an exact repeat of r11. Since then the constraints hold every net to
+1.5 ns of transition, hold both resets released in `shift` and name the
+crossing registers in the clock-domain bounds (`0e1ab20`), and the limits
+plan 185,000 cells with the die held to 5,470,836 um2. Run r15 rebuilt the
+block from a clean checkout of `0e1ab20` to GDS and views; its sign-off had
+not ended when this was written. No release-mode sign-off (`make signoff
+RELEASE=1`) has ended on any block yet: r14, on r12's build, was stopped by
+the out-of-memory killer after 23 passing checks.
 
 ## Targets and results
 
 Figures of the final block come from run r12: RTL `6126978`, flow
 `6e7dad3`, built and signed off (1.6d) in one `make signoff` at `0748e88`
-(runs/r12_release.rst); r11 gave the same figures. Rows marked r11 were read
-from r11's reports. Rows marked r09 are from the earlier layout.
+(runs/r12_release.rst), on the constraints before `0e1ab20`; r11 gave the
+same figures. Rows marked r11 were read from r11's reports, and r14 from the
+release-mode run on r12's build. r15's figures replace them once its
+sign-off has ended.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | compute clock, slow corner, 5% OCV | 8.333 ns | setup WNS +0.236 ns | `signoff` slack, r12 |
 | hold, both modes, every corner | no violation | met, worst +0.051 ns at the fast corner | `signoff` slack, r12 |
-| slew, capacitance, fanout | the kit's limits, 300 fF | met; worst 2.476 of 2.507 ns, 296.7 fF, fanout 7 of 8 | `signoff` electrical, r12 |
+| slew, capacitance, fanout | 1.5 ns on every net since `0e1ab20` (the kit's 2.507 ns before), 300 fF, fanout 8 | r12, judged at the kit's limit: worst 2.476 ns, 246 nets over 1.5 ns; 296.7 fF, fanout 7; r15 not yet judged | `signoff` electrical, r12; r15 record |
 | clock slew at register pins | 150 ps, typical corner | met, worst 78.7 ps | `signoff` clocks, r12 |
 | sample interval at full load | at most 576 cycles | 576 | bench `workload`, goal passes |
 | latency, input to output register | exactly 800 cycles | 800 in every run (min and max) | bench, goals pass |
@@ -46,7 +51,7 @@ from r11's reports. Rows marked r09 are from the earlier layout.
 | gain ripple, 48.7 Hz tone | filtered by a 20 ms low-pass | 0.10 dB | `make model-report` |
 | mutants | 85% of 30, 70% of 20 | 90%, 80% | `signoff` mutants, r12 |
 | coverage | 90% of lines and branches | 98.8%, 98.4% | `signoff` coverage, r12 |
-| cells in the synthesized netlist | 62,000 planned, 93,000 allowed | 92,602 logic cells (estimate in the requirements 31,000) | `signoff` size |
+| cells in the synthesized netlist | 185,000 planned, 277,500 allowed | 92,621 logic cells (estimate in the requirements 31,000) | `signoff` size, r14 |
 | starting utilization | 54% | 53.9% | floorplan check |
 | outline at RTL freeze | 1.6:1 from the synthesized area | core 2,927.52 x 1,833.30 um, die 2,947.68 x 1,855.98 um (5,470,835 um2) | r08, goal passes |
 | final cells and utilization | | 129,620 cells, 2.508 mm2, 63.9% of the core | `signoff` placement, r11 |
@@ -101,15 +106,21 @@ Open:
 
 - Sign-off leaves out the kit's extra DRC rules (`decks.extra_rules =
   false` in `signoff/dijon_wdrc.toml`), as a release of a block over 10,000
-  cells does: their flat front-end part alone took 10,292 s on r09's GDS.
-  `make drc-extra` runs them through `signoff run --only drc` with
-  `signoff/extra_rules.toml`. It has not been run on the final GDS. On
-  r12's routed GDS before the ECO rounds (`-D stage=route`), the main
-  deck's parts ended with no marker, but the maximal deck (single-threaded,
-  flat) had not ended after 2 h 55 min when the session stopped, so the
-  extra rules have judged no GDS of this floorplan. On r09 they found NW.f,
-  NW.d, NW.a and NW.c markers at the SRAMs' sides, where the floorplan since
-  r11 keeps rows 2.88 um away.
+  cells does. `make drc-extra` runs them through `signoff run --only drc`
+  with `signoff/extra_rules.toml`. On r12's final GDS (r13) the main deck's
+  parts ended with no marker, but the kit's maximal deck, flat on one
+  thread, had not ended after five hours, so the extra rules have judged no
+  GDS of this floorplan. On r09 they found NW.f, NW.d, NW.a and NW.c markers
+  at the SRAMs' sides, where the floorplan since r11 keeps rows 2.88 um
+  away.
+- r12's worst setup path ends at lane 4's coarse clock gate (`u_gate_lane`,
+  +0.236 ns): the gate is one of the tree's first sinks, so its clock
+  arrives 2.46 ns before that of the launching register
+  (`g_tile[3].tile_select[2]_reg`, shared by synthesis across tiles), and a
+  weak `sg13g2_nand4_1` drives the enable with a 1.44 ns slew. A
+  launching register clocked ahead of the balance delays, or the enable
+  decoded and registered in each lane, would move it; the RTL is frozen,
+  so neither was done.
 - The flow's own hold reading in the first ECO round (-0.700 ns) is taken
   before its hold chains are routed; sign-off reads hold met.
 - Sign-off's own power figure (48.74 mW, r12) averages the whole workload run,
