@@ -63,3 +63,32 @@ GDS             06:07
 =============== ======= ======================================== ====================================
 
 The layout picture of r15's final block shows the same floorplan as r12.
+
+Worst paths
+-----------
+
+``runs/r15_worst_paths.txt`` holds the excerpts (``make worst-paths`` on
+r15's sign-off reports): the five worst setup paths at the slow corner in
+``func``, the worst in ``shift``, and the five worst hold paths at the fast
+corner in both modes.
+
+- Setup, ``func``: all five start at ``g_tile[3].g_lane[1].u_lane.a_filter_reg``,
+  the A stage's one-hot select of lane 7, and end in its accumulators
+  (+0.154 to +0.187 ns). The select drives the accumulate muxes of the
+  whole lane from a ``sg13g2_sdfrbpq_1`` (1.048 ns from clock to Q), and
+  then 20 to 24 stages of adder and mux follow. A stronger or duplicated
+  select flop would move them.
+- Setup, ``shift``: +4.838 ns, a request FIFO word into ``u_regs.read_wait_reg``
+  under the crossings' 8 ns bound; shift mode has 40 ns periods.
+- Hold, both modes: the ``bank64`` macros' ``A_DIN`` and ``A_BM`` pins
+  (+0.038 to +0.048 ns), where a capture register beside the macro and one
+  buffer give little delay against the SRAM's hold requirement. The ECO
+  rounds repair to a 0.03 ns margin, and no more is kept.
+
+r12's worst setup path ended at lane 4's coarse gate (``u_gate_lane``,
++0.236 ns), whose enable a ``sg13g2_nand4_1`` drove with a 1.44 ns slew
+against a gate clocked 2.46 ns before the launching register. With the
+transition limit that driver was repaired, and the path is no longer among
+the five worst. Clocking the launching register ahead of the balance delays
+or registering the decoded enable in each lane would move such paths
+further; the RTL is frozen, so neither was done.

@@ -10,8 +10,8 @@ through an 8-bit ring on its own clock.
 
 ![Routed block](doc/layout_routed.png)
 
-The picture is the final block of runs r11 and r12, which are equal
-(`flow/picture.py` on `final.def`): the four 512x64 banks in two stacks on the west and east
+The picture is the final block of run r15 (`flow/picture.py` on
+`final.def`): the four 512x64 banks in two stacks on the west and east
 sides, the 512x32 banks at the corners of the north and south edges,
 standard and fill cells in blue.
 
