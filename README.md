@@ -15,55 +15,55 @@ The picture is the final block of run r15 (`flow/picture.py` on
 sides, the 512x32 banks at the corners of the north and south edges,
 standard and fill cells in blue.
 
-**Status: not signed off on the current constraints.** The last block
-signed off is r12's: one `make signoff` in a clean checkout of `0748e88`
-printed SIGNOFF PASS (29 checks, the lock compared) and passed every own
-check, an exact repeat of r11. Since then the constraints hold every net to
-1.5 ns of transition, hold both resets released in `shift` and name the
-crossing registers in the clock-domain bounds (`0e1ab20`), and the limits
-plan 185,000 cells with the die held to 5,470,836 um2. Run r15 rebuilt the
-block from a clean checkout of `0e1ab20` to GDS and views; its sign-off had
-not ended when this was written. No release-mode sign-off (`make signoff
-RELEASE=1`) has ended on any block yet: r14, on r12's build, was stopped by
-the out-of-memory killer after 23 passing checks.
+**Status: signed off, release bars pending.** Run r15 rebuilt the block
+from a clean checkout of `0e1ab20` (every net held to 1.5 ns, both resets
+held released in `shift`, crossings bounded from their named registers) and
+`signoff run signoff/dijon_wdrc.toml --record` printed SIGNOFF PASS (29
+checks, the lock compared). The own checks passed on the same build:
+reset-xcheck, scan-flush (8 of 8 chains), power (idle 3.36%, half load
+50.83%), gated-share-final (99.44%) and check-final (49 of 49); the
+power-intent check passed on the same RTL (r16). The release-mode sign-off
+(`make signoff RELEASE=1`, r17) of this build had not ended when this was
+written; r14, on r12's build, was stopped by the out-of-memory killer.
 
 ## Targets and results
 
-Figures of the final block come from run r12: RTL `6126978`, flow
-`6e7dad3`, built and signed off (1.6d) in one `make signoff` at `0748e88`
-(runs/r12_release.rst), on the constraints before `0e1ab20`; r11 gave the
-same figures. Rows marked r11 were read from r11's reports, and r14 from the
-release-mode run on r12's build. r15's figures replace them once its
-sign-off has ended.
+Figures of the final block come from run r15: RTL `6126978`, flow and
+constraints `0e1ab20`, built in one `make signoff` from a clean checkout
+with an empty build folder and signed off (1.6d) with `--record`
+(runs/r15_transition_limit.rst). Rows marked r11 were read from r11's
+reports, on the same RTL.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| compute clock, slow corner, 5% OCV | 8.333 ns | setup WNS +0.236 ns | `signoff` slack, r12 |
-| hold, both modes, every corner | no violation | met, worst +0.051 ns at the fast corner | `signoff` slack, r12 |
-| slew, capacitance, fanout | 1.5 ns on every net since `0e1ab20` (the kit's 2.507 ns before), 300 fF, fanout 8 | r12, judged at the kit's limit: worst 2.476 ns, 246 nets over 1.5 ns; 296.7 fF, fanout 7; r15 not yet judged | `signoff` electrical, r12; r15 record |
-| clock slew at register pins | 150 ps, typical corner | met, worst 78.7 ps | `signoff` clocks, r12 |
+| compute clock, slow corner, 5% OCV | 8.333 ns | setup WNS +0.154 ns | `signoff` slack, r15 |
+| hold, both modes, every corner | no violation | met, worst +0.038 ns at the fast corner | `signoff` slack, r15 |
+| slew, capacitance, fanout | 1.5 ns on every net, the kit's capacitance limits, fanout 8 | met; worst 1.495 ns, SRAM pins 46.8 of 64 fF, fanout 8 | `signoff` electrical, r15 |
+| clock slew at register pins | 150 ps, typical corner | met, worst 125.5 ps | `signoff` clocks, r15 |
 | sample interval at full load | at most 576 cycles | 576 | bench `workload`, goal passes |
 | latency, input to output register | exactly 800 cycles | 800 in every run (min and max) | bench, goals pass |
-| outputs against the bit-exact model | every output | every output of all runs, on the RTL, the synthesized and the final netlist | `signoff` bench and gatesim, r12 |
-| final netlist against the RTL | equal | rtl: 65,360 of 65,397 points proved, 37 solver product points on random cycles; equiv with the synthesized netlist | `signoff` rtl and equiv, r11 |
+| outputs against the bit-exact model | every output | every output of all runs, on the RTL, the synthesized and the final netlist | `signoff` bench and gatesim, r15 |
+| final netlist against the RTL | equal | rtl: 26 of 26 outputs, 21,214 of 21,251 register next states proved, the rest in 64 random runs with no difference; equiv with the synthesized netlist | `signoff` rtl and equiv, r15 |
 | gains of frame f from frame f+2 | at full load, 8 iterations | met, each solve 16,122 of 18,432 cycles | bench `workload`; solver unit bench |
 | flat-fit response, 200 Hz to 8 kHz | stated in the specification | -1.82 dB, ripple 0.024 dB | `make model-report` |
 | gain ripple, 48.7 Hz tone | filtered by a 20 ms low-pass | 0.10 dB | `make model-report` |
-| mutants | 85% of 30, 70% of 20 | 90%, 80% | `signoff` mutants, r12 |
-| coverage | 90% of lines and branches | 98.8%, 98.4% | `signoff` coverage, r12 |
-| cells in the synthesized netlist | 185,000 planned, 277,500 allowed | 92,621 logic cells (estimate in the requirements 31,000) | `signoff` size, r14 |
+| mutants | 85% of 30, 70% of 20 | 90%, 80% | `signoff` mutants, r15 |
+| power intent | clock gates and operand isolation | both checks pass; mutants 15 and 99 fail them as sign-off faults | `make power-intent`, r16 |
+| coverage | 90% of lines and branches | 98.8%, 98.4% | `signoff` coverage, r15 |
+| cells in the synthesized netlist | 185,000 planned, 277,500 allowed | 92,621 logic cells (estimate in the requirements 31,000) | `signoff` size, r15 |
 | starting utilization | 54% | 53.9% | floorplan check |
-| outline at RTL freeze | 1.6:1 from the synthesized area | core 2,927.52 x 1,833.30 um, die 2,947.68 x 1,855.98 um (5,470,835 um2) | r08, goal passes |
-| final cells and utilization | | 129,620 cells, 2.508 mm2, 63.9% of the core | `signoff` placement, r11 |
-| flops behind clock gates | at least 90% | 99.44% (20,919 of 21,037) on the final block | `make gated-share-final`, r12 |
-| idle power / full load | at most 15% | 3.56% (3.30 of 92.71 mW, standard cells, typical corner, extracted) | `make power`, r12 |
-| half-load power / full load | at most 60% | 50.95% (47.24 of 92.71 mW); SRAMs 22.40 mW at full load, not judged | `make power`, r12 |
-| static IR drop | 3% per rail | 0.069% on VDD, 0.045% on VSS, fed at the 696 points a net where 150 um TopMetal2 straps cross the TopMetal1 pins | `signoff` ir, r12 |
-| LVS | clean | 11 of 11 items pass: 317,611 instances, 129,766 nets and 76 ports compared, SRAMs as black boxes | `signoff` lvs, r12 |
-| DRC | clean | 0 markers with the main deck; the kit's extra rules not run (below) | `signoff` drc, r12 |
-| antennas | clean | no violation | `signoff` antenna, r12 |
-| router rules, opens, shorts | clean | no marker, no open or short | `signoff` routing, r12 |
-| scan chains | every chain flushes | 8 of 8 chains | `make scan-flush`, r12 |
+| outline at RTL freeze | die at most 5,470,836 um2 | core 2,927.52 x 1,833.30 um, die 2,947.68 x 1,855.98 um (5,470,835 um2) | r08, goal passes |
+| final cells and utilization | | 130,130 cells, 2.512 mm2, 63.9% of the core | `signoff` placement, r15 |
+| timing exceptions | each with a reason | 17, covering 786 of 100,732 timed endpoints | `signoff` exceptions, r15; specification |
+| flops behind clock gates | at least 90% | 99.44% (20,919 of 21,037) on the final block | `make gated-share-final`, r15 |
+| idle power / full load | at most 15% | 3.36% (3.11 of 92.61 mW, standard cells, typical corner, extracted) | `make power`, r15 |
+| half-load power / full load | at most 60% | 50.83% (47.08 of 92.61 mW); SRAMs 22.40 mW at full load, not judged | `make power`, r15 |
+| static IR drop | 3% per rail | 0.107% on VDD, 0.046% on VSS, fed at the 696 points a net where 150 um TopMetal2 straps cross the TopMetal1 pins | `signoff` ir, r15 |
+| LVS | clean | 11 of 11 items pass, SRAMs as black boxes | `signoff` lvs, r15 |
+| DRC | clean | 0 markers with the main deck (590 rules); the kit's extra rules without a verdict (below) | `signoff` drc, r15 |
+| antennas | clean | no violation | `signoff` antenna, r15 |
+| router rules, opens, shorts | clean | no marker, no open or short | `signoff` routing, r15 |
+| scan chains | every chain flushes | 8 of 8 chains | `make scan-flush`, r15 |
 
 ## Closed and open
 
