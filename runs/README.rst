@@ -27,6 +27,7 @@ r11     6126978   6e7dad3  sign-off     +0.236    0      +0.051   \-    0       
 r12     6126978   6e7dad3  sign-off     +0.236    0      +0.051   \-    0            2.508 (equal to r11)
 r15     6126978   0e1ab20  global route 0.00      0.00   0.00     0     \-           not recorded
 r15     6126978   0e1ab20  route        -0.590    \-     -0.451   \-    0 (router)   not recorded
+r15     6126978   0e1ab20  sign-off     +0.154    0      +0.038   \-    0            2.512 (130,130 cells)
 ======= ========= ======== ============ ========= ====== ======== ===== ============ ==========================
 
 Records:

@@ -92,3 +92,43 @@ transition limit that driver was repaired, and the path is no longer among
 the five worst. Clocking the launching register ahead of the balance delays
 or registering the decoded enable in each lane would move such paths
 further; the RTL is frozen, so neither was done.
+
+Sign-off
+--------
+
+The run's ``signoff run signoff/dijon_wdrc.toml -D stage=final -j 12
+--record -v`` started at 06:14 and printed SIGNOFF PASS at 07:01 (29
+passed, the lock compared; record written, not compared)::
+
+    pass slew/func/slow_1p08V_125C: 0 pins over; worst g_tile[1].tile_x0[11]_reg/D 1.495 ns (at most 1.5)
+    pass setup/func/slow_1p08V_125C: 0.15367 ns (at least 0), g_tile[3].g_lane[1].u_lane.a_filter_reg/Q to g_tile[3].g_lane[1].u_lane.partial_sum[52]_reg/D
+    pass hold/func/fast_1p32V_m40C: 0.037901 ns (at least 0), g_tile[0].u_bank64.macro_data[56]_reg/Q to g_tile[0].u_bank64.u_macro/A_DIN[56]
+    pass slew/func/typ_1p20V_25C: 125.49 ps (at most 150), g_tile[3].g_lane[1].u_lane.m1_round_reg/CLK; 0 of 21037 pins over
+    PASS  drc          3 of 3 items passed, 2482 s
+
+The own checks passed on the same build, run by make alongside the
+sign-off: reset-xcheck, scan-flush (8 of 8 chains), power (idle 3.36%, half
+load 50.83% of 92.61 mW), gated-share-final (99.44%) and check-final (49
+of 49).
+
+================================ ============ ============
+figure                           r12          r15
+================================ ============ ============
+setup WNS, slow, ``func``        +0.236 ns    +0.154 ns
+hold WNS, fast                   +0.051 ns    +0.038 ns
+worst slew, slow                 2.476 ns     1.495 ns
+clock slew at register pins      78.7 ps      125.5 ps
+excepted of timed endpoints      29,064 of    786 of
+                                 114,819      100,732
+cell area                        2.508 mm2    2.512 mm2
+placed cells                     129,620      130,130
+static IR drop, VDD              0.069%       0.107%
+sign-off power                   48.74 mW     48.61 mW
+================================ ============ ============
+
+The setup margin fell by 82 ps and the clock slew rose to 125.5 ps, within
+its 150 ps limit; neither was traced to a cause in this run. The excepted
+endpoints fell because ``shift`` no longer bounds the reset pins, which it
+now holds released, so those 14,087 recovery and removal checks are neither
+excepted nor timed in that mode; ``func`` times the same reset tree from
+the synchronizers.

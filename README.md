@@ -113,17 +113,16 @@ Open:
   GDS of this floorplan. On r09 they found NW.f, NW.d, NW.a and NW.c markers
   at the SRAMs' sides, where the floorplan since r11 keeps rows 2.88 um
   away.
-- r12's worst setup path ends at lane 4's coarse clock gate (`u_gate_lane`,
-  +0.236 ns): the gate is one of the tree's first sinks, so its clock
-  arrives 2.46 ns before that of the launching register
-  (`g_tile[3].tile_select[2]_reg`, shared by synthesis across tiles), and a
-  weak `sg13g2_nand4_1` drives the enable with a 1.44 ns slew. A
-  launching register clocked ahead of the balance delays, or the enable
-  decoded and registered in each lane, would move it; the RTL is frozen,
-  so neither was done.
-- The flow's own hold reading in the first ECO round (-0.700 ns) is taken
+- r15's five worst setup paths (+0.154 to +0.187 ns) start at lane 7's
+  A-stage select (`a_filter_reg`), a single `sg13g2_sdfrbpq_1` that drives
+  the accumulate muxes of the whole lane; r12's worst ended at lane 4's
+  coarse clock gate behind a weak `sg13g2_nand4_1`, which the transition
+  limit repaired. Hold is closest at the `bank64` data and mask pins
+  (+0.038 ns). Excerpts and what would move each are in r15's record; the
+  RTL is frozen, so no register was duplicated or moved.
+- The flow's own hold reading in the first ECO round (-0.435 ns in r15) is taken
   before its hold chains are routed; sign-off reads hold met.
-- Sign-off's own power figure (48.74 mW, r12) averages the whole workload run,
+- Sign-off's own power figure (48.61 mW, r15) averages the whole workload run,
   fitting load included; `make power` judges the traffic window.
 - The power grid draws Metal5 only over the SRAMs, not across the core as the
   plan says, because pdngen dropped the rails' vias with full-width Metal5
