@@ -129,6 +129,7 @@ sign-off power                   48.74 mW     48.61 mW
 The setup margin fell by 82 ps and the clock slew rose to 125.5 ps, within
 its 150 ps limit; neither was traced to a cause in this run. The excepted
 endpoints fell because ``shift`` no longer bounds the reset pins, which it
-now holds released, so those 14,087 recovery and removal checks are neither
-excepted nor timed in that mode; ``func`` times the same reset tree from
-the synchronizers.
+now holds released. The timed endpoints fell by 14,087, close to the 14,040
+reset pins that ``shift`` bounded before (r12, ``make exceptions`` probe);
+those are neither excepted nor timed in that mode now, and ``func`` times
+the same reset tree from the synchronizers.
