@@ -57,8 +57,8 @@ Records:
 - ``r12_release.rst``: one ``make signoff`` in a clean checkout of ``0748e88``,
   SIGNOFF PASS with the lock compared and every own check passing; an exact
   repeat of r11. The extra DRC rules on its pre-ECO GDS did not end.
-- ``r13_extra_rules.rst``: the kit's extra DRC rules on r12's final GDS;
-  the main deck's parts clean, the maximal deck unfinished.
+- ``r13_extra_rules.rst``: the kit's extra DRC rules on r12's final GDS,
+  862 rules with no marker in 5 h 46 min.
 - ``r14_release_mode_r12.rst``: the release-mode sign-off of r12's build,
   stopped by the out-of-memory killer.
 - ``r15_transition_limit.rst``: the nets r12 left over 1.5 ns and their

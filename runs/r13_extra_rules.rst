@@ -22,14 +22,23 @@ part                    started ended   result
 wells (main deck)       01:06   01:16   0 markers, 9 rules
 front end (main deck)   01:16   01:32   0 markers, 41 rules
 back end (main deck)    01:32   01:51   0 markers, 540 rules
-maximal (extra rules)   01:06   not     no verdict; see below
+maximal (extra rules)   01:06   06:39   0 markers, 272 rules
 ======================= ======= ======= ============================================
 
-The maximal deck writes no log (``log=/dev/null`` is the tool's setting) and
-its report only at the end, so how far it got cannot be read while it runs.
-At 06:10 it had run 5 h 04 min of wall time at one core, at 10.7 GB
-resident, and had not ended. The extra rules have therefore judged no GDS of
-this floorplan: the run on r12's pre-ECO route GDS (previous session) also
-stopped unfinished after 2 h 55 min, and r09's GDS of the earlier
-floorplan found NW.f, NW.d, NW.a and NW.c markers at the SRAMs' sides, which
-the floorplan since r11 keeps rows 2.88 um away from.
+The maximal deck writes no log (``log=/dev/null`` is the tool's setting)
+and its report only at the end, so its progress could not be read while it
+ran. It ended after 5 h 33 min on one core, at up to 12.8 GB resident, and
+the run printed::
+
+    PASS  drc          3 of 3 items passed, 20752 s
+        pass deck: ran 862 KLayout rules; markers in .../signoff-extra/drc
+        note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+        note: density was not checked
+    figures: drc_violations=0
+
+So the kit's extra rules find no marker on r12's final GDS, the first GDS
+of this floorplan they have judged to the end. The SRAMs are black boxes
+and density is not checked. r15's final GDS, with the same floorplan and
+the cells that the transition limit added, has not been judged by the extra
+rules: its layout ended at 06:07, too late for a run of this length in the
+same session.

@@ -60,7 +60,7 @@ reports, on the same RTL.
 | half-load power / full load | at most 60% | 50.83% (47.08 of 92.61 mW); SRAMs 22.40 mW at full load, not judged | `make power`, r15 |
 | static IR drop | 3% per rail | 0.107% on VDD, 0.046% on VSS, fed at the 696 points a net where 150 um TopMetal2 straps cross the TopMetal1 pins | `signoff` ir, r15 |
 | LVS | clean | 11 of 11 items pass, SRAMs as black boxes | `signoff` lvs, r15 |
-| DRC | clean | 0 markers with the main deck (590 rules); the kit's extra rules without a verdict (below) | `signoff` drc, r15 |
+| DRC | clean | 0 markers with the main deck (590 rules); the kit's extra rules (862 rules) clean on r12's final GDS, not run on r15's | `signoff` drc, r15; `make drc-extra`, r13 |
 | antennas | clean | no violation | `signoff` antenna, r15 |
 | router rules, opens, shorts | clean | no marker, no open or short | `signoff` routing, r15 |
 | scan chains | every chain flushes | 8 of 8 chains | `make scan-flush`, r15 |
@@ -107,12 +107,10 @@ Open:
 - Sign-off leaves out the kit's extra DRC rules (`decks.extra_rules =
   false` in `signoff/dijon_wdrc.toml`), as a release of a block over 10,000
   cells does. `make drc-extra` runs them through `signoff run --only drc`
-  with `signoff/extra_rules.toml`. On r12's final GDS (r13) the main deck's
-  parts ended with no marker, but the kit's maximal deck, flat on one
-  thread, had not ended after five hours, so the extra rules have judged no
-  GDS of this floorplan. On r09 they found NW.f, NW.d, NW.a and NW.c markers
-  at the SRAMs' sides, where the floorplan since r11 keeps rows 2.88 um
-  away.
+  with `signoff/extra_rules.toml`. On r12's final GDS (r13) all 862 rules
+  ran in 5 h 46 min and found no marker (SRAMs as black boxes, density not
+  checked). r15's final GDS, with the same floorplan, has not been judged by
+  them.
 - r15's five worst setup paths (+0.154 to +0.187 ns) start at lane 7's
   A-stage select (`a_filter_reg`), a single `sg13g2_sdfrbpq_1` that drives
   the accumulate muxes of the whole lane; r12's worst ended at lane 4's
