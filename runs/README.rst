@@ -28,6 +28,7 @@ r12     6126978   6e7dad3  sign-off     +0.236    0      +0.051   \-    0       
 r15     6126978   0e1ab20  global route 0.00      0.00   0.00     0     \-           not recorded
 r15     6126978   0e1ab20  route        -0.590    \-     -0.451   \-    0 (router)   not recorded
 r15     6126978   0e1ab20  sign-off     +0.154    0      +0.038   \-    0            2.512 (130,130 cells)
+r17     6126978   0e1ab20  release      +0.154    0      +0.038   \-    0            2.512 (r15's build)
 ======= ========= ======== ============ ========= ====== ======== ===== ============ ==========================
 
 Records:
@@ -65,6 +66,9 @@ Records:
   drivers, the limit in the constraints, and the layout built with it.
 - ``r16_power_intent.rst``: the power-intent check, mutants 15 and 99 as
   sign-off faults, and mutants 19, 92 and 102.
+- ``r17_release_mode.rst``: ``make signoff RELEASE=1`` on r15's build,
+  SIGNOFF PASS at the release bars with the record compared, own checks
+  passing.
 
 The route and ECO round 1 rows of r10 are the flow's own readings of the
 extraction at each corner's capacitance, taken by the ECO round that

@@ -15,23 +15,26 @@ The picture is the final block of run r15 (`flow/picture.py` on
 sides, the 512x32 banks at the corners of the north and south edges,
 standard and fill cells in blue.
 
-**Status: signed off, release bars pending.** Run r15 rebuilt the block
+**Status: signed off at the release bars.** Run r15 rebuilt the block
 from a clean checkout of `0e1ab20` (every net held to 1.5 ns, both resets
-held released in `shift`, crossings bounded from their named registers) and
-`signoff run signoff/dijon_wdrc.toml --record` printed SIGNOFF PASS (29
-checks, the lock compared). The own checks passed on the same build:
-reset-xcheck, scan-flush (8 of 8 chains), power (idle 3.36%, half load
-50.83%), gated-share-final (99.44%) and check-final (49 of 49); the
-power-intent check passed on the same RTL (r16). The release-mode sign-off
-(`make signoff RELEASE=1`, r17) of this build had not ended when this was
-written; r14, on r12's build, was stopped by the out-of-memory killer.
+held released in `shift`, crossings bounded from their named registers),
+and its `signoff run --record` printed SIGNOFF PASS (29 checks, the lock
+compared). With those figures committed, `make signoff RELEASE=1` on the
+same build at `299d44f` (r17) printed SIGNOFF PASS at the release bars (31
+checks: the lock, the record and the two power-intent faults included), and
+every own check passed: reset-xcheck, power-intent, scan-flush (8 of 8
+chains), power (idle 3.36%, half load 50.83%), gated-share-final (99.44%)
+and check-final (49 of 49). The kit's extra DRC rules, which a release of
+this size leaves out, found no marker on r12's final GDS (r13) and have not
+run on r15's.
 
 ## Targets and results
 
 Figures of the final block come from run r15: RTL `6126978`, flow and
 constraints `0e1ab20`, built in one `make signoff` from a clean checkout
 with an empty build folder and signed off (1.6d) with `--record`
-(runs/r15_transition_limit.rst). Rows marked r11 were read from r11's
+(runs/r15_transition_limit.rst); r17 judged the same build at the release
+bars with equal figures (runs/r17_release_mode.rst). Rows marked r11 were read from r11's
 reports, on the same RTL.
 
 | target | specification | measured | source |
