@@ -257,7 +257,7 @@ SESSION_VIEWS := $(addprefix $(VIEWS_DIR)/dijon_wdrc, .lef .v _power.v .spef _sl
 .PHONY: gds views
 
 gds: $(BUILD_DIR)/$(SIGNOFF_STAGE).gds
-views: $(SESSION_VIEWS) $(VIEWS_DIR)/dijon_wdrc_slow.lib $(VIEWS_DIR)/dijon_wdrc_fast.lib
+views: $(SESSION_VIEWS) $(VIEWS_DIR)/dijon_wdrc_slow.lib $(VIEWS_DIR)/dijon_wdrc_fast.lib $(VIEWS_DIR)/dijon_wdrc.v.gz
 
 $(BUILD_DIR)/%.gds: $(BUILD_DIR)/%.def $(call src,flow/gds.py) $(KIT_GDS)
 	$(PYTHON_EXE) flow/gds.py $< $@ $(KIT_GDS)
@@ -277,6 +277,28 @@ $(VIEWS_DIR)/dijon_wdrc_%.lib: $(VIEWS_DIR)/dijon_wdrc_%.spef $(SIGNOFF_DB) $(ca
 		$(call src,flow/kit_corner.tcl $(VIEWS_SDC) constraints/dijon_wdrc.sdc)
 	KIT_CORNER=$* VIEWS_DB=$(SIGNOFF_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_SDC) \
 		$(OPENROAD) -log $(VIEWS_DIR)/dijon_wdrc_$*_lib.log flow/views.tcl
+
+# The committed copy of the netlist is compressed. Without a name or a date
+# in its header the file is the same at every rebuild.
+$(VIEWS_DIR)/dijon_wdrc.v.gz: $(VIEWS_DIR)/dijon_wdrc.v
+	gzip -n -9 -c $< > $@
+
+# RELEASE
+# One folder with every view of the final database and their SHA-256 sums.
+RELEASE_DIR ?= build/release
+RELEASE_VIEWS := $(addprefix $(VIEWS_DIR)/dijon_wdrc, .lef .v _power.v _slow.lib _fast.lib .spef _slow.spef _fast.spef .sdc)
+
+.PHONY: release
+
+release: $(BUILD_DIR)/$(SIGNOFF_STAGE).gds $(RELEASE_VIEWS)
+	rm -rf $(RELEASE_DIR)
+	mkdir -p $(RELEASE_DIR)
+	cp $< $(RELEASE_DIR)/dijon_wdrc.gds
+	cp $(RELEASE_VIEWS) $(RELEASE_DIR)/
+	git rev-parse HEAD > $(RELEASE_DIR)/commit.txt
+	git status --porcelain --untracked-files=no >> $(RELEASE_DIR)/commit.txt
+	cd $(RELEASE_DIR) && sha256sum commit.txt dijon_wdrc.gds $(notdir $(RELEASE_VIEWS)) > MANIFEST.sha256
+	cat $(RELEASE_DIR)/MANIFEST.sha256
 
 # GATE-LEVEL MODELS
 # Functional models of every cell of the standard-cell Liberty for

@@ -11,6 +11,11 @@ if {[info exists ::env(KIT_CORNER)]} {
     set corner $::env(KIT_CORNER)
     source $::env(FLOW_DIR)/kit_corner.tcl
     read_spef $views/${design}_$corner.spef
+
+    # The model is read without the constraints' driving cells, since
+    # write_timing_model would count the clock port's driver into every arc
+    # and the chip drives the clock from its own tree.
+    proc set_driving_cell {args} {}
     set ::clock_tree_built 1
     read_sdc $::env(VIEWS_SDC)
     write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib

@@ -123,3 +123,26 @@ says = "clock gate open with no work"
 patch = "tests/faults/mutant99_idle_slot_operands.patch"
 command = "make power-intent"
 says = "operand registers loaded in a slot that carries no product"
+
+# HAND-OFF VIEWS
+# make views writes them from the final database, and the committed copies
+# must come out of every rebuild unchanged.
+[[rebuilt]]
+committed = "views/dijon_wdrc.lef"
+built = "build/views/dijon_wdrc.lef"
+
+[[rebuilt]]
+committed = "views/dijon_wdrc_slow.lib"
+built = "build/views/dijon_wdrc_slow.lib"
+
+[[rebuilt]]
+committed = "views/dijon_wdrc_fast.lib"
+built = "build/views/dijon_wdrc_fast.lib"
+
+[[rebuilt]]
+committed = "views/dijon_wdrc.sdc"
+built = "build/views/dijon_wdrc.sdc"
+
+[[rebuilt]]
+committed = "views/dijon_wdrc.v.gz"
+built = "build/views/dijon_wdrc.v.gz"
