@@ -1,13 +1,15 @@
 Design review
 =============
 
-The plan was reviewed before design work on the requirements and the plan
-alone, by reviewers who had no part in it, in three parallel reviews of
-ordinary operation, of limits, errors and mode changes, and of budgets. A
-second review of the plan followed, from the same inputs. Each finding below
-was worked through with numbers. The fixes are in the specification and the
-interface note, and no requirement was eased. The last column names the
-bench run (``+test=NAME``) or run record that covers the case.
+The plan was read for faults before design work, with only the requirements
+and the plan as input. The first round was three independent readings side
+by side, one of ordinary operation, one of limits, errors and mode changes,
+and one of budgets. A second round read the fixed plan again from the same
+inputs. Nothing was simulated or run in either round: each finding was worked
+through by hand with the plan's numbers and the kit's views, and kept only
+with a failing case. The fixes are in the specification and the interface
+note, and no requirement was eased. The last column names the bench run
+(``+test=NAME``) or run record that covers the case now.
 
 First review
 ------------
