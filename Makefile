@@ -534,3 +534,4 @@ drc-extra: $(BUILD_DIR)/final.gds
 	signoff run signoff/extra_rules.toml --only drc --out build/signoff-extra $(SIGNOFF_ARGS)
 
 include tests/power_intent/rules.mk
+include flow/pictures.mk
