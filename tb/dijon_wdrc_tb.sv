@@ -75,6 +75,11 @@ initial begin
 end
 
 // CLOCKS
+// Every delay in the bench is a constant. One delay computed at run time
+// makes Verilator prepare each time step for #0 delays, which more than
+// doubles the cost of every clock edge. The usual period therefore runs on
+// constant delays, and any other one on constant steps of wait_ps().
+localparam longint USUAL_HALF_PS = 4167;   // +period_ns=8.333 comes out as 8334 ps below
 real period_ns = 8.333;
 longint clk_period_ps = 8333;
 longint clk_high_ps = 4166;
@@ -83,15 +88,44 @@ logic ring_clk = 1'b0;
 longint clk_edge = 0;
 longint ring_edge = 0;
 
+// run-time wait in constant steps
+task automatic wait_ps(input longint time_ps);
+    longint left;
+    left = time_ps;
+    while (left >= 1000) begin
+        #1.0;
+        left -= 1000;
+    end
+    while (left >= 100) begin
+        #0.1;
+        left -= 100;
+    end
+    while (left >= 10) begin
+        #0.01;
+        left -= 10;
+    end
+    while (left > 0) begin
+        #0.001;
+        left--;
+    end
+endtask
+
 initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", period_ns));
     clk_period_ps = longint'(period_ns * 1000.0 + 0.5);
     clk_high_ps = clk_period_ps / 2;
+    if (clk_period_ps - clk_high_ps == USUAL_HALF_PS && clk_high_ps == USUAL_HALF_PS)
+        forever begin
+            #(real'(USUAL_HALF_PS) / 1000.0);
+            clk = 1'b1;
+            #(real'(USUAL_HALF_PS) / 1000.0);
+            clk = 1'b0;
+        end
     forever begin
-        #(real'(clk_period_ps - clk_high_ps) / 1000.0);
+        wait_ps(clk_period_ps - clk_high_ps);
         clk = 1'b1;
-        #(real'(clk_high_ps) / 1000.0);
+        wait_ps(clk_high_ps);
         clk = 1'b0;
     end
 end
@@ -1922,12 +1956,22 @@ endtask
 initial begin
     real limit_ns;
     #1;
+
+    // constant waits, as for the clocks
     case (test_name)
-        "cases": limit_ns = 9.0e6;
-        "ring_rst", "ring_rules": limit_ns = 1.5e6;
-        default: limit_ns = 4.0e6;
+        "cases": begin
+            limit_ns = 9.0e6;
+            #9.0e6;
+        end
+        "ring_rst", "ring_rules": begin
+            limit_ns = 1.5e6;
+            #1.5e6;
+        end
+        default: begin
+            limit_ns = 4.0e6;
+            #4.0e6;
+        end
     endcase
-    #(limit_ns);
     fail($sformatf("watchdog: run %s still going after %0.1f ms", test_name, limit_ns / 1.0e6));
     finish_run();
 end
