@@ -492,7 +492,7 @@ worst-paths: $(call src,flow/worst_paths.py)
 # SIGN-OFF
 # The command judges the routed block, and the project's own checks follow.
 # A miss of an own check counts only where signoff/pending does not list it.
-OWN_CHECKS := reset-xcheck power-intent scan-flush power gated-share-final check-final
+OWN_CHECKS := reset-xcheck power-intent scan-flush power gated-share-final check-final read-views
 OWN_DIR ?= build/own
 
 .PHONY: signoff gated-share-final check-final
@@ -535,3 +535,4 @@ drc-extra: $(BUILD_DIR)/final.gds
 
 include tests/power_intent/rules.mk
 include flow/pictures.mk
+include flow/read_views.mk
