@@ -1,112 +1,284 @@
 Dijon-WDRC integration notes
 ============================
 
-``dijon_wdrc`` is one flat hard macro for IHP SG13G2. These notes give what
-the chip needs to place, supply, clock and time it. Port behaviour is in the
-interface note. The block is not signed off yet (README), so every figure
-here names the run it comes from.
+``dijon_wdrc`` is one flat hard macro for IHP SG13G2 with eight SRAM macros.
+It runs on ``clk`` and on the fitting ring clock ``ring_clk``, which are
+asynchronous to each other. Port behaviour is in the interface note.
+
+The block described here is the final block of run r15, built in one
+``make signoff`` from a clean checkout (RTL ``6126978``, flow and constraints
+``0e1ab20``). Its sign-off with ``--record`` printed SIGNOFF PASS. Run r17
+judged the same build with ``make signoff RELEASE=1`` and printed SIGNOFF
+PASS at the release bars, with 31 checks that include the comparison with the
+recorded figures and the planted faults, and all own checks passed after it.
+Each figure below names the run it comes from.
 
 Views
 -----
 
-``make gds views`` writes them from the final database ``final.odb``.
+``make gds`` streams the final database into ``build/flow/final.gds``, with
+the kit's standard cells and SRAMs merged. ``make views`` writes the other
+views of the same database into ``build/views/``:
 
 =============================== ==================================================
 file                            content
 =============================== ==================================================
-``build/flow/final.gds``        layout, kit cells and SRAMs merged
-``build/views/dijon_wdrc.lef``  abstract: outline, pins, obstructions on Metal1
-                                to TopMetal1
-``build/views/dijon_wdrc.v``    final netlist without fill
-``dijon_wdrc_power.v``          the same with supply connections
+``dijon_wdrc.lef``              abstract with the outline, the pins and
+                                obstructions on Metal1 to TopMetal1
+``dijon_wdrc.v``                final netlist without fill and decoupling cells
+``dijon_wdrc_power.v``          final netlist with all cells and their supply
+                                connections
 ``dijon_wdrc.spef``             extraction at nominal capacitance (typical corner)
-``dijon_wdrc_slow.spef``        the same, capacitance 12% up (slow corner)
-``dijon_wdrc_fast.spef``        the same, capacitance 12% down (fast corner)
-``dijon_wdrc.sdc``              functional-mode constraints with the built clock
+``dijon_wdrc_slow.spef``        the same with capacitance 12% up (slow corner)
+``dijon_wdrc_fast.spef``        the same with capacitance 12% down (fast corner)
+``dijon_wdrc.sdc``              functional-mode constraints with propagated clocks
 ``dijon_wdrc_slow.lib``         timing model at 1.08 V, 125 C
 ``dijon_wdrc_fast.lib``         timing model at 1.32 V, -40 C
+``dijon_wdrc.v.gz``             the netlist compressed with gzip, for the
+                                committed copy
 =============================== ==================================================
 
-Each timing model is written in a session that loads its corner alone. With
-both corners loaded, the fast model took the slow clock-to-output and would
-hide hold misses at the top level.
+Each timing model is written in a session that loads its corner alone.
+With both corners loaded, the fast model took the slow clock-to-output and
+would hide hold misses at the top level. The models are also written without
+the driving cells of the constraints. The chip drives the clocks from its
+tree, and a driver at a clock pin would be counted into each arc. The SDC view
+keeps the driving cells.
+
+``make release`` builds what is missing and collects the GDS and the views
+above, all but the compressed netlist, into ``build/release/``. It adds
+``commit.txt``, which holds the commit and any changed tracked file, and
+``MANIFEST.sha256`` with the SHA-256 sum of each other file in the folder. The
+chip should take the block from such a folder as a whole and check it with
+``sha256sum -c MANIFEST.sha256``.
+
+``make read-views`` reads the views once as the chip reads them: the LEF's
+pins on their edges and layers with nothing on TopMetal2, both netlists
+linked against the kit, and a chip netlist that holds the block as a black
+box, timed with each corner's model against the port budgets (54 of 54
+items pass on the committed views, r19). Two limits of the models remain.
+``write_timing_model`` writes only the late clock-to-output arc, so a chip
+hold check on ``m_axis_*`` and ``ring_out_*`` that uses the model is
+optimistic by the spread between the early and the late path, and ``VDD``
+and ``VSS`` appear in the models as plain input pins. The hold margins of
+those ports at the fast corner are +0.396 ns and +0.501 ns (r19).
+
+The LEF, both timing models, the SDC and the compressed netlist are also
+committed in ``views/``, written from the final database of r15. The
+``rebuilt`` check of sign-off compares each with the copy just built, the
+timing models within 1% or 0.5 ps. A rebuild that moves a view fails sign-off
+until the committed copy is renewed. The GDS, the netlist with supply
+connections and the SPEF files come only from a build.
 
 Outline and pins
 ----------------
 
-The die is 2,947.68 x 1,855.98 um (core 2,927.52 x 1,833.30 um), long side
-west to east. The block draws Metal1 to TopMetal1 and leaves TopMetal2 to
-the chip.
+The die is 2,947.68 x 1,855.98 um (5,470,835 um2), long side west to east,
+with its origin at the lower left corner (r15). The core is 2,927.52 x
+1,833.30 um, inset 10.08 um from the west and east edges and 11.34 um from the
+south and north edges. The block draws Metal1 to TopMetal1 and has no shape
+on TopMetal2, which is left to the chip. The LEF obstructs Metal1 to TopMetal1
+over the whole outline, and chip wiring can cross the block on TopMetal2 only.
 
-========== ===========================================================
-edge       pins
-========== ===========================================================
-west       ``rst_n``, ``s_axis_tvalid``, ``s_axis_tdata``, ``clk``
-east       ``m_axis_tvalid``, ``m_axis_tdata``
-north      ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
-south      ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
-========== ===========================================================
+The 74 signal pins are 0.2 um wide and reach 0.72 um into the die. The
+tables below are generated from the LEF view by ``make pin-table``. They list
+the signal pins by edge with their layers and coordinates, and then the supply
+straps.
 
-Supply
-------
+.. include:: pins.rst
 
-``VDD`` and ``VSS`` are upright TopMetal1 straps, 2.2 um wide at a 50.4 um
-pitch for each net, 58 pin shapes a net. The chip's TopMetal2 straps must
-cross them. The static drop of the block was judged with it fed only where
-TopMetal2 straps at a 150 um pitch for each net cross its pins (VDD at
-75 um from the die's lower edge, VSS half a pitch above), which gives 696
-feed points a net. With those feeds the drop is 0.056% on VDD and 0.053%
-on VSS at the workload's average power (r09); the chip's own drop adds to
-it.
+Supply grid
+-----------
+
+``VDD`` and ``VSS`` are upright TopMetal1 straps, listed above with their
+count, width, pitch and first and last centre. They run from y = 11.12 to
+1,845.27 um (``VDD``) and from y = 10.71 to 1,844.86 um (``VSS``). Inside the
+block they feed the Metal1 rails, and Metal5 straps over the SRAMs reach the
+Metal4 supply pins of the SRAMs. The SRAM array supply shares ``VDD``. The
+TopMetal2 straps of the chip must cross these pins and connect to them where
+they cross.
+
+Sign-off judged the static drop with the block fed only where horizontal
+TopMetal2 straps at a 150 um pitch for each net cross its pins, with ``VDD``
+at y = 75 + 150 k um and ``VSS`` at y = 150 + 150 k um (k = 0 to 11). This
+gives 696 feed points a net. A chip grid with fewer crossings is not covered
+by the figures below.
+
+======== =========== ======== =========
+net      drop        limit    run
+======== =========== ======== =========
+``VDD``  0.107%      3%       r15
+         (1.28 mV)
+``VSS``  0.046%      3%       r15
+         (0.548 mV)
+======== =========== ======== =========
+
+The drop was judged at the sign-off power of 48.61 mW (standard cells and
+SRAMs, typical corner), which averages the whole workload run with the fitting
+load. Full load draws 115.0 mW (see Power). Scaled by power alone, the drop on
+``VDD`` at full load would be about 0.25%. The drop of the chip grid adds to
+these figures.
 
 Clocks
 ------
 
-``clk`` runs at 120 MHz and ``ring_clk`` at 25 MHz, asynchronous to each
-other. Scan shift runs at 25 MHz on both. The block's port budgets count
-from the mean clock arrival at its port registers, so the chip's clock must
-reach ``clk`` and ``ring_clk`` early by these insertion delays (r09):
+``clk`` runs at 8.333 ns and ``ring_clk`` at 40 ns. Scan shift runs both at
+40 ns.
 
-============ ========= ========= =========
-clock        slow      typical   fast
-============ ========= ========= =========
-``clk``      4.469 ns  2.820 ns  1.882 ns
-``ring_clk`` 2.055 ns  1.271 ns  0.822 ns
-============ ========= ========= =========
+The port budgets count from the clock edge as it reaches a register inside
+the block, not from the edge at the clock pin. The constraints name that
+register with ``-reference_pin``. For each clock it is the register whose
+arrival lies nearest the mean arrival of all registers of that clock. An
+input budget of 3.3 ns thus lets the data reach the pin up to 3.3 ns after
+the edge reaches the registers of the block, and a minimum of 0 ns means that
+the data must not change before that edge. An output budget of 3.75 ns is the
+time from the pin to the next edge at a chip register clocked together with
+the registers of the block.
 
-Port registers lie within 0.05 ns of the mean (0.063 ns for ``ring_clk`` at
-the slow corner).
+The chip must therefore balance its tree so that the block and the chip
+registers on each interface see the edge at the same time. ``clk`` and
+``ring_clk`` must reach the block pins earlier than the chip registers by the
+insertion delays below. The timing models carry the clock insertion as
+minimum and maximum clock tree path arcs of ``clk`` and ``ring_clk``, which a
+chip tool can balance against. At the slow corner they state 3.309 and
+4.318 ns for ``clk`` and 1.467 and 1.606 ns for ``ring_clk`` (rise, r19).
+The minimum lies below the earliest register in the table below, and the
+models do not name the pin that sets it. Note
+that a chip timed with an ideal clock shifts the block's checks by these
+arcs rather than by the mean below, so the chip should time the block with
+its propagated tree. If the pins were clocked as late as the chip
+registers, the registers of the block would see the edge later by the whole
+insertion delay. The inputs would need that much more hold, and the outputs
+would lose as much of their budget.
+
+Insertion delay from the clock pin to the registers, in ns (r15):
+
+============ ======== ========= ============== ===============
+clock        corner   mean      registers      sign-off mean,
+                                               buffer at pin
+============ ======== ========= ============== ===============
+``clk``      slow     3.909     3.54 to 4.26   4.428
+``clk``      typical  2.509     2.27 to 2.70   2.798
+``clk``      fast     1.712     1.54 to 1.84   1.868
+``ring_clk`` slow     1.553     1.48 to 1.58   2.212
+``ring_clk`` typical  1.013     0.95 to 1.04   1.368
+``ring_clk`` fast     0.697     0.66 to 0.72   0.883
+============ ======== ========= ============== ===============
+
+The delays from the pin were computed for these notes on the final database
+of r15 in OpenROAD, one corner per session, with the extraction of the views
+at the capacitance of that corner and the functional constraints read without
+their driving cells, as for the timing models. The arrival of each register
+is taken midway between its early and late value (5% OCV). The mean is taken
+over the registers of the clock, with clock gates and SRAM clock pins left
+out, and it is the mean by which the reference register is chosen. The
+registers column gives the earliest and the latest register. The sign-off
+means (r15) were read with the ``sg13g2_buf_2`` of the constraints driving
+each clock pin, and they include the delay of that buffer into the pin load.
+The same sessions, with the driving cells read, reproduce them within 3 ps.
+
+The port registers lie within 0.213 ns of the mean for ``clk`` and 0.070 ns
+for ``ring_clk`` at the slow corner (sign-off, r15). Sign-off timed each port
+from the arrival at its port register against the reference, and this spread
+is already inside the budgets. The clock pins load the driver of the chip with
+0.164 pF (``clk``) and 0.226 pF (``ring_clk``) at the slow corner and 0.135 pF
+and 0.184 pF at the fast corner (timing models of r15).
 
 Port budgets
 ------------
 
-============================ ===================== ==================
-ports                        clock                 budget outside
-============================ ===================== ==================
-``s_axis_*``                 ``clk``               3.3 ns input delay
-``m_axis_*``                 ``clk``               3.75 ns output delay
-``ring_in_*``, ``ring_out_*`` ``ring_clk``          18 ns either way
-``scan_in``, ``scan_out``    the chain's clock     10 ns in shift mode
-``rst_n``, ``ring_rst_n``    none, synchronized    asynchronous
-``scan_en``, ``test_mode``   none                  static in each mode
-============================ ===================== ==================
+Budgets are the time outside the block, as the constraints set them for the
+functional mode ``func`` and the scan shift mode ``shift``:
 
-Chains 0 to 6 shift on ``clk`` and chain 7 on ``ring_clk``. Both resets are
-synchronized inside, assertion and release.
+===================================== ============ ============================ =============================
+ports                                 clock        ``func``                     ``shift``
+===================================== ============ ============================ =============================
+``s_axis_*``                          ``clk``      input delay 3.3 ns,          held by the tester
+                                                   minimum 0
+``m_axis_*``                          ``clk``      output delay 3.75 ns,        ignored by the tester
+                                                   minimum 0
+``ring_in_*``                         ``ring_clk`` input delay 18 ns,           held by the tester
+                                                   minimum 0
+``ring_out_*``                        ``ring_clk`` output delay 18 ns,          ignored by the tester
+                                                   minimum 0
+``scan_in[6:0]``, ``scan_out[6:0]``   ``clk``      unused                       input and output delay
+                                                                                10 ns, minimum 0
+``scan_in[7]``, ``scan_out[7]``       ``ring_clk`` unused                       input and output delay
+                                                                                10 ns, minimum 0
+``rst_n``, ``ring_rst_n``             none         asynchronous, synchronized   held at 1 (released)
+                                                   inside
+``scan_en``, ``test_mode``            none         held at 0                    held at 1
+===================================== ============ ============================ =============================
+
+Ports that a mode holds at a constant are not timed in that mode. The other
+ports without a budget are bounded inside the block at 8 ns from or to their
+pins, with no hold check, which asks nothing of the chip. The block side of each budget is signed off with 0.25 ns of setup and 0.05 ns of hold
+uncertainty and 5% OCV derates, at the slow, typical and fast corners.
+
+Scan chains
+-----------
+
+The block has full scan with eight chains from ``scan_in[i]`` to
+``scan_out[i]``, stitched by placement (r15):
+
+======= ============ ============
+chain   clock        flops
+======= ============ ============
+0       ``clk``      2,937
+1 to 6  ``clk``      2,938 each
+7       ``ring_clk`` 472
+======= ============ ============
+
+All 21,037 scan flops are on a chain (``make check-final``, r17), and ``make
+scan-flush`` shifted zeros, ones and random data through the eight chains of
+the netlist of the layout (r17).
+
+In functional mode ``scan_en`` and ``test_mode`` are held at 0. In shift mode
+both are held at 1. Each flop then takes its scan input, the clock gates are
+open and the reset synchronizers are bypassed. The tester must also hold
+``rst_n`` and ``ring_rst_n`` high while the chains shift, because through the
+bypass a reset would clear all flops. The constraints have no capture mode
+(``scan_en`` low with ``test_mode`` high), and a capture cycle is not signed
+off.
+
+In the layout ``scan_out[i]`` is the last flop of chain ``i`` and also
+toggles in functional mode. Nothing outside needs to read it there.
 
 Power
 -----
 
-Standard-cell power at the typical corner, from the bench's activity on the
-final netlist with extracted parasitics (``make power``, r09):
+Power at the typical corner (1.20 V, 25 C), from the activity of the bench on
+the final netlist with the nominal extraction and propagated clocks, with all
+pins annotated (``make power``, r17 on the block of r15):
 
-========================= ==========
-load                      power
-========================= ==========
-full (1 sample / 576)     91.74 mW
-half (1 sample / 1,152)   46.69 mW
-idle                      3.12 mW
-========================= ==========
+=================================== ============== ==========
+load                                standard cells SRAMs
+=================================== ============== ==========
+full, one sample per 576 cycles     92.61 mW       22.40 mW
+half, one sample per 1,152 cycles   47.08 mW       3.23 mW
+idle, running without input         3.11 mW        0.002 mW
+=================================== ============== ==========
 
-The SRAMs add 22.40 mW at full load; their figure comes from the kit's
-Liberty and is an estimate.
+Idle standard-cell power is 3.36% of full load, against a bar of 15%, and
+half load is 50.83%, against a bar of 60%. The ratios count standard cells
+only. The SRAM figures come from the SRAM Liberty files of the kit at the
+typical corner and are not judged. Of the flops, 99.44% (20,919) sit behind a
+clock gate, against a bar of 90% (``make gated-share-final``, r17).
+
+Physical verification
+---------------------
+
+================ =============================================================== =====
+check            result                                                          run
+================ =============================================================== =====
+DRC, main deck   590 rules, no marker, SRAMs as black boxes, density not checked r15
+DRC, extra rules main deck and the extra rules of the kit (272 rules), 862 rules   r13
+                 in all, no marker on the final GDS of r12, which has the same
+                 floorplan, SRAMs as black boxes, density not checked
+LVS              11 of 11 items pass, with 318,654 instances, 130,289 nets and   r15
+                 76 ports compared and the SRAMs as black boxes
+antenna          no net breaks an antenna rule                                   r15
+routing          no router violation, open or short                              r15
+================ =============================================================== =====
+
+The final GDS of r15 has not been judged by the extra DRC rules yet.

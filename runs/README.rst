@@ -29,6 +29,7 @@ r15     6126978   0e1ab20  global route 0.00      0.00   0.00     0     \-      
 r15     6126978   0e1ab20  route        -0.590    \-     -0.451   \-    0 (router)   not recorded
 r15     6126978   0e1ab20  sign-off     +0.154    0      +0.038   \-    0            2.512 (130,130 cells)
 r17     6126978   0e1ab20  release      +0.154    0      +0.038   \-    0            2.512 (r15's build)
+r20     6126978   a8cb07f  rebuild      \-        \-     \-       \-    \-           equal to r15 (every file)
 ======= ========= ======== ============ ========= ====== ======== ===== ============ ==========================
 
 Records:
@@ -69,6 +70,11 @@ Records:
 - ``r17_release_mode.rst``: ``make signoff RELEASE=1`` on r15's build,
   SIGNOFF PASS at the release bars with the record compared, own checks
   passing.
+- ``r18_extra_rules_r15.rst``: the kit's extra DRC rules on r15's final GDS.
+- ``r19_views_read.rst``: the views written without driving cells in their
+  timing models, committed, and read as the chip reads them.
+- ``r20_rebuild.rst``: a clean rebuild at 12 threads, equal to r15 from
+  synthesis to the views.
 
 The route and ECO round 1 rows of r10 are the flow's own readings of the
 extraction at each corner's capacitance, taken by the ECO round that

@@ -8,25 +8,41 @@ exactly 800 cycles after each input. It is one flat IHP SG13G2 hard macro,
 `dijon_wdrc`, at 120 MHz with eight SRAM macros, loaded at fitting time
 through an 8-bit ring on its own clock.
 
-![Routed block](doc/layout_routed.png)
+![Final block by unit](doc/layout_units.png)
 
-The picture is the final block of run r15 (`flow/picture.py` on
-`final.def`): the four 512x64 banks in two stacks on the west and east
-sides, the 512x32 banks at the corners of the north and south edges,
-standard and fill cells in blue.
+The picture is r15's final block drawn by unit (`make pictures`, which also
+draws the clock trees in `doc/clock_tree.png` and the global-route demand in
+`doc/congestion.png`): each lane in its own colour, the solver, sequencer,
+input, output and ring side, and each SRAM labelled with the lanes it
+serves. The placement follows the data flow only in part. Samples enter on
+the west edge, and the input unit sits at the west mouth of the channel
+between the bank stacks, as near the `s_axis` pins as the west stack allows.
+The north tiles keep each lane beside its banks: lanes 0 to 3 hold 95 to
+100% of their cell area in their tile's quarter, 168 to 272 um from their
+`bank32` and 283 to 477 um from their `bank64`. The south tiles do not. The
+solver (16,277 cells) fills the band between the two south `bank32` macros,
+and lanes 4 to 7 move north into the channel that the specification gives to
+the solver, keeping 44 to 82% of their area in their quarters, 602 to 822 um
+from their `bank32`. Samples do not leave east either: the output unit and
+its sum tree sit at the die's centre, where the eight partial sums meet,
+1.3 mm from the `m_axis` pins, and the ring side sits beside the solver,
+1.2 mm south of its pins. The placer has no regions or fences, so connectivity and timing
+alone decide this (figures from `build/pictures/layout_units.txt`, r15).
 
-**Status: signed off at the release bars.** Run r15 rebuilt the block
-from a clean checkout of `0e1ab20` (every net held to 1.5 ns, both resets
-held released in `shift`, crossings bounded from their named registers),
-and its `signoff run --record` printed SIGNOFF PASS (29 checks, the lock
-compared). With those figures committed, `make signoff RELEASE=1` on the
-same build at `299d44f` (r17) printed SIGNOFF PASS at the release bars (31
-checks: the lock, the record and the two power-intent faults included), and
-every own check passed: reset-xcheck, power-intent, scan-flush (8 of 8
-chains), power (idle 3.36%, half load 50.83%), gated-share-final (99.44%)
-and check-final (49 of 49). The kit's extra DRC rules, which a release of
-this size leaves out, found no marker on r12's final GDS (r13) and have not
-run on r15's.
+**Status: signed off at the release bars; release 1.0 not yet run.** Run r15
+rebuilt the block from a clean checkout of `0e1ab20` (every net held to
+1.5 ns, both resets held released in `shift`, crossings bounded from their
+named registers), and its `signoff run --record` printed SIGNOFF PASS (29
+checks, the lock compared). With those figures committed, `make signoff
+RELEASE=1` on the same build at `299d44f` (r17) printed SIGNOFF PASS at the
+release bars (31 checks: the lock, the record and the two power-intent
+faults included), and every own check passed: reset-xcheck, power-intent,
+scan-flush (8 of 8 chains), power (idle 3.36%, half load 50.83%),
+gated-share-final (99.44%) and check-final (49 of 49). EXTRA_STATUS The
+hand-off views are committed in `views/` and a clean rebuild at 12 threads
+repeated r15's layout and views exactly (r20). The release run of 1.0, one
+`make signoff release RELEASE=1 THREADS=12` from a clean checkout, has not
+been made.
 
 ## Targets and results
 
@@ -82,18 +98,28 @@ Closed:
   failing test.
 - Self-checking bench (`tb/`), with mutants and coverage above their bars in
   CI, and runs for full load, half load and idle that give the activity for
-  power.
+  power. Its four runs take 18.7 s of CPU on a quiet machine (21.9 s in a
+  sign-off run under load), within the 40 s that keeps gatesim and mutants
+  quick, since every wait in it is a constant delay.
 - Constraints by mode (`constraints/`) and the flow to a final database and
   GDS (`flow/`): synthesis, scan, floorplan, power grid, placement, clock
   tree with latency balance, hold chains, global and detailed route, antenna
   repair, fill, two ECO rounds on extracted parasitics, the GDS stream and
   the hand-off views.
 - The hand-off views of the final block: GDS (`make gds`), and the LEF,
-  netlist, nominal SPEF for power, slow and fast SPEF (capacitance 12% up
-  and down) and Liberty at the slow and fast corners, each corner's model
-  from a session of its own (`make views`).
-- Integration notes (`doc/integration.rst`): views, outline and pins,
-  supply, clock insertion delays, port budgets and power.
+  netlist with and without supplies, nominal SPEF for power, slow and fast
+  SPEF (capacitance 12% up and down) and Liberty at the slow and fast
+  corners, each corner's model from a session of its own and without the
+  constraints' driving cells (`make views`), collected with their SHA-256
+  sums by `make release`. The LEF, both Liberty models, the SDC and the
+  compressed netlist are committed in `views/`, and sign-off's `rebuilt`
+  check holds every rebuild to them. Each view was read once as the chip
+  reads it (`make read-views`, r19).
+- Integration notes (`doc/integration.rst`): views, outline and pin table,
+  supply grid and drop, clock insertion delays, port budgets, scan chains,
+  power, and physical verification, each figure with its run.
+- Pictures of the final block by unit, of its clock trees and of its
+  global-route demand (`make pictures`).
 - The static drop is judged with the block fed only where the chip's
   TopMetal2 straps, assumed at a 150 um pitch for each net, cross its
   TopMetal1 pins (`signoff/ir_sources.toml`, written by `make ir-sources`
@@ -153,8 +179,32 @@ Open:
 - The coarse clock gates (one per lane, bank wrapper, solver and ring
   parser) are the first sinks of the clock tree, but no flow step pulls them
   toward the root: the placer puts each beside the registers it gates.
-- The bench takes about 46 s of CPU, over the 40 s that keeps gatesim and
-  mutants quick.
+- Release 1.0 has not been run. It is one `make signoff release RELEASE=1
+  THREADS=12` from a clean checkout with an empty build folder, about 6 h
+  15 min on this machine (r15: layout 4 h 40 min, sign-off 47 min, own
+  checks 30 min), so it must start at the beginning of a working session.
+  The committed views in `views/` were written from r15's final database;
+  a clean rebuild at 12 threads (r20) gave the same placement, route and
+  views as r15, so the release run is expected to rebuild them unchanged.
+- The global route that the final database keeps (after antenna repair and
+  the ECO rounds) has two GCells one track over their capacity, on Metal2
+  and Metal3 in the solver's band south of the die's centre
+  (`doc/congestion.png`); the flow's own report reads the grid before that
+  repair and prints no overflow. Detailed routing is clean there (`signoff`
+  routing, r15).
+- `make pictures` finds the unit of a named cell from its name, but 71,218
+  of the 92,621 synthesized cells have no name from the RTL, and their unit
+  is inferred from their connections in `synth.v`. Against a scratch
+  synthesis that kept scope names (same netlist otherwise), 99.88% of them
+  were assigned right, and the 87 misses are glue logic.
+- The timing models hold only the late clock-to-output arc
+  (`write_timing_model`), so a chip hold check on `m_axis_*` and
+  `ring_out_*` made with them is optimistic by the spread between early and
+  late paths; the block's own hold margins there are +0.396 and +0.501 ns at
+  the fast corner (r19). The supplies appear in the models as plain inputs.
+- The placement keeps the south lanes away from their banks and the output
+  unit in the die's centre (see the picture above); the placer has no
+  regions.
 
 ## Using the repository
 
@@ -173,6 +223,10 @@ the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make power-intent` | the lanes' clock gates and operand isolation checked by assertions bound into the RTL, on the `workload` and `ring_rules` runs |
 | `make exceptions` | the endpoints that each timing exception covers on the judged block, by mode |
 | `make worst-paths` | excerpts of the last sign-off run's worst setup and hold paths |
+| `make release` | collects the GDS and every view of the final database into `build/release/` with `MANIFEST.sha256` and `commit.txt` |
+| `make pictures` | the unit, clock-tree and congestion pictures of the final database into `build/pictures/` |
+| `make read-views` | reads the views as the chip would (LEF pins and edges, no TopMetal2, both netlists linked, a chip netlist with the block as a black box at each corner, the timing models' arcs against the port budgets); `make read-views-bad` shows each of its checks failing on damaged copies |
+| `make pin-table` | the pin table of the integration notes (`doc/pins.rst`) from the LEF view |
 | `make drc-extra` | the kit's extra DRC rules on the final GDS, through `signoff run --only drc` (hours) |
 | `make model-report` | the flat-fit and 50 Hz figures of the specification |
 
