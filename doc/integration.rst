@@ -281,4 +281,6 @@ antenna          no net breaks an antenna rule                                  
 routing          no router violation, open or short                              r15
 ================ =============================================================== =====
 
-The final GDS of r15 has not been judged by the extra DRC rules yet.
+The extra rules also found no marker on the final GDS of r15 (r18: 272
+rules of the maximal deck besides the main deck, SRAMs as black boxes,
+density not checked).

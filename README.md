@@ -38,7 +38,9 @@ RELEASE=1` on the same build at `299d44f` (r17) printed SIGNOFF PASS at the
 release bars (31 checks: the lock, the record and the two power-intent
 faults included), and every own check passed: reset-xcheck, power-intent,
 scan-flush (8 of 8 chains), power (idle 3.36%, half load 50.83%),
-gated-share-final (99.44%) and check-final (49 of 49). EXTRA_STATUS The
+gated-share-final (99.44%) and check-final (49 of 49). The kit's extra DRC
+rules, which a release of this size leaves out, found no marker on r15's
+final GDS (r18). The
 hand-off views are committed in `views/` and a clean rebuild at 12 threads
 repeated r15's layout and views exactly (r20). The release run of 1.0, one
 `make signoff release RELEASE=1 THREADS=12` from a clean checkout, has not
@@ -79,7 +81,7 @@ reports, on the same RTL.
 | half-load power / full load | at most 60% | 50.83% (47.08 of 92.61 mW); SRAMs 22.40 mW at full load, not judged | `make power`, r15 |
 | static IR drop | 3% per rail | 0.107% on VDD, 0.046% on VSS, fed at the 696 points a net where 150 um TopMetal2 straps cross the TopMetal1 pins | `signoff` ir, r15 |
 | LVS | clean | 11 of 11 items pass, SRAMs as black boxes | `signoff` lvs, r15 |
-| DRC | clean | 0 markers with the main deck (590 rules); the kit's extra rules (862 rules) clean on r12's final GDS, not run on r15's | `signoff` drc, r15; `make drc-extra`, r13 |
+| DRC | clean | 0 markers with the main deck (590 rules); 0 markers with the kit's extra rules (maximal deck, 272 rules) on r15's final GDS | `signoff` drc, r15; `make drc-extra`, r18 |
 | antennas | clean | no violation | `signoff` antenna, r15 |
 | router rules, opens, shorts | clean | no marker, no open or short | `signoff` routing, r15 |
 | scan chains | every chain flushes | 8 of 8 chains | `make scan-flush`, r15 |
@@ -135,11 +137,11 @@ Open:
 
 - Sign-off leaves out the kit's extra DRC rules (`decks.extra_rules =
   false` in `signoff/dijon_wdrc.toml`), as a release of a block over 10,000
-  cells does. `make drc-extra` runs them through `signoff run --only drc`
-  with `signoff/extra_rules.toml`. On r12's final GDS (r13) all 862 rules
-  ran in 5 h 46 min and found no marker (SRAMs as black boxes, density not
-  checked). r15's final GDS, with the same floorplan, has not been judged by
-  them.
+  cells does, so `make drc-extra` runs them on their own through `signoff
+  run --only drc` with `signoff/extra_rules.toml` (about 5 h). They found no
+  marker on r12's final GDS (r13) and on r15's (r18: the main deck's three
+  parts and the 272 rules of the maximal deck, 18,828 s). The SRAMs are
+  black boxes there and density is not checked.
 - r15's five worst setup paths (+0.154 to +0.187 ns) start at lane 7's
   A-stage select (`a_filter_reg`), a single `sg13g2_sdfrbpq_1` that drives
   the accumulate muxes of the whole lane; r12's worst ended at lane 4's
