@@ -11,6 +11,10 @@ The block described here is the final block of run r15, built in one
 judged the same build with ``make signoff RELEASE=1`` and printed SIGNOFF
 PASS at the release bars, with 31 checks that include the comparison with the
 recorded figures and the planted faults, and all own checks passed after it.
+Run r21, the release run of 1.0 from a clean checkout of ``e405f25``,
+rebuilt the block equal to r15 in every file (netlists, DEF, SPEF, views,
+and the GDS but for its header dates); its verdict was not yet in when these
+notes were written, so release 1.0 is not declared here.
 Each figure below names the run it comes from.
 
 Views

@@ -29,7 +29,7 @@ its sum tree sit at the die's centre, where the eight partial sums meet,
 1.2 mm south of its pins. The placer has no regions or fences, so connectivity and timing
 alone decide this (figures from `build/pictures/layout_units.txt`, r15).
 
-**Status: signed off at the release bars; release 1.0 not yet run.** Run r15
+**Status: signed off at the release bars; the release run of 1.0 (r21) not yet ended.** Run r15
 rebuilt the block from a clean checkout of `0e1ab20` (every net held to
 1.5 ns, both resets held released in `shift`, crossings bounded from their
 named registers), and its `signoff run --record` printed SIGNOFF PASS (29
@@ -43,8 +43,11 @@ rules, which a release of this size leaves out, found no marker on r15's
 final GDS (r18). The
 hand-off views are committed in `views/` and a clean rebuild at 12 threads
 repeated r15's layout and views exactly (r20). The release run of 1.0, one
-`make signoff release RELEASE=1 THREADS=12` from a clean checkout, has not
-been made.
+`make signoff release RELEASE=1 THREADS=12` from a clean checkout of
+`e405f25` (r21), rebuilt the block equal to r15 in every file, and its
+sign-off's `rebuilt` check held the rebuilt views equal to `views/`; its
+verdict, own checks and manifest were not yet in when this was written, so
+release 1.0 is not declared.
 
 ## Targets and results
 
@@ -181,13 +184,15 @@ Open:
 - The coarse clock gates (one per lane, bank wrapper, solver and ring
   parser) are the first sinks of the clock tree, but no flow step pulls them
   toward the root: the placer puts each beside the registers it gates.
-- Release 1.0 has not been run. It is one `make signoff release RELEASE=1
-  THREADS=12` from a clean checkout with an empty build folder, about 6 h
-  15 min on this machine (r15: layout 4 h 40 min, sign-off 47 min, own
-  checks 30 min), so it must start at the beginning of a working session.
-  The committed views in `views/` were written from r15's final database;
-  a clean rebuild at 12 threads (r20) gave the same placement, route and
-  views as r15, so the release run is expected to rebuild them unchanged.
+- Release 1.0 is not declared. Its run, r21 (one `make signoff release
+  RELEASE=1 THREADS=12` from a clean checkout of `e405f25` with an empty
+  build folder, started at 14:49), rebuilt the block equal to r15 in every
+  file by 19:58 (5 h 9 min on a machine running 1.2 to 1.5 times slower than
+  for r20), and the sign-off's lock, `rebuilt`, design, size, bench,
+  placement, structure, grid and antenna checks passed; the rest of the
+  sign-off, the own checks and `make release` had not ended when this was
+  written (runs/r21_release_1_0.rst). At this pace the whole run takes
+  about 6 h 40 min.
 - The global route that the final database keeps (after antenna repair and
   the ECO rounds) has two GCells one track over their capacity, on Metal2
   and Metal3 in the solver's band south of the die's centre
