@@ -55,6 +55,13 @@ check among them, which holds the rebuilt views to those committed in
         pass views/dijon_wdrc.sdc: equals build/views/dijon_wdrc.sdc
         pass views/dijon_wdrc.v.gz: equals build/views/dijon_wdrc.v.gz
 
+By 20:43 these groups had passed as well, in this order: design, size,
+bench, placement, structure, grid, antenna, coverage, crossings, equiv,
+macros, gatesim, electrical, parasitics, corners, slack, mutants, power,
+exceptions, clocks, sdc, constrained, routing, ir (1,925 s), lvs (2,354 s)
+and drc (2,441 s); the rtl, goals, faults and record checks were still to
+come.
+
 Not yet recorded
 ----------------
 

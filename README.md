@@ -188,10 +188,10 @@ Open:
   RELEASE=1 THREADS=12` from a clean checkout of `e405f25` with an empty
   build folder, started at 14:49), rebuilt the block equal to r15 in every
   file by 19:58 (5 h 9 min on a machine running 1.2 to 1.5 times slower than
-  for r20), and the sign-off's lock, `rebuilt`, design, size, bench,
-  placement, structure, grid and antenna checks passed; the rest of the
-  sign-off, the own checks and `make release` had not ended when this was
-  written (runs/r21_release_1_0.rst). At this pace the whole run takes
+  for r20), and by 20:43 28 of the sign-off's check groups had passed, the
+  lock and `rebuilt` among them; the rtl, goals, faults and record checks,
+  the own checks and `make release` had not ended when this was written
+  (runs/r21_release_1_0.rst). At this pace the whole run takes
   about 6 h 40 min.
 - The global route that the final database keeps (after antenna repair and
   the ECO rounds) has two GCells one track over their capacity, on Metal2
