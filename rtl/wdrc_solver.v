@@ -152,7 +152,10 @@ module wdrc_solver (
     wire write_phase = (phase == PHASE_GAIN_COPY) || (phase == PHASE_WEIGHT) || (phase == PHASE_TARGET)
                     || (phase == PHASE_UPDATE) || (phase == PHASE_SMOOTH);
     wire readout_phase = (phase == PHASE_SNAPSHOT) || (phase == PHASE_SUMS);
-    wire solve_running = !restart_mode && (phase != PHASE_IDLE) && (phase != PHASE_REALIGN);
+    // A solve is finished once its weights are computed. Its read-back write into words
+    // 496 to 511 then always runs to the end: neither a clear of run nor a frame end cuts it.
+    wire readback_write = !restart_mode && (phase == PHASE_WEIGHT_WRITE);
+    wire solve_running = !restart_mode && (phase != PHASE_IDLE) && (phase != PHASE_REALIGN) && !readback_write;
 
     // ENGINE STATUS, FROM THE BANK GROUPS
     wire [3:0]   engine_run;
@@ -629,7 +632,7 @@ module wdrc_solver (
                 engine_mode <= start_mode;
                 engine_kind <= start_kind;
             end
-            if (cancel) begin
+            if (cancel && !readback_write) begin
                 phase <= PHASE_REALIGN;
                 phase_go <= 1'b0;
                 realign_next <= PHASE_IDLE;
@@ -652,6 +655,11 @@ module wdrc_solver (
             end else begin
                 if (frame_end && !restart_mode)
                     frame_request <= 1'b1;
+                // a clear of run during the read-back write cancels the weight copy
+                if (cancel) begin
+                    pending <= 1'b0;
+                    frame_request <= 1'b0;
+                end
                 if (!phase_go && (engine_phase || write_phase) && all_quiet)
                     phase_go <= 1'b1;
                 if (!phase_go && (readout_phase || (phase == PHASE_BROADCAST)))
@@ -710,6 +718,11 @@ module wdrc_solver (
                         if (write_done) begin
                             phase <= PHASE_WEIGHT_WRITE;
                             phase_go <= 1'b0;
+                            if (!restart_mode) begin
+                                pending <= 1'b1;
+                                solve_done <= 1'b1;
+                                last_iterations <= iteration;
+                            end
                         end
                     end
                     PHASE_WEIGHT_WRITE: begin
@@ -717,11 +730,6 @@ module wdrc_solver (
                             phase <= PHASE_REALIGN;
                             phase_go <= 1'b0;
                             realign_next <= PHASE_IDLE;
-                            if (!restart_mode) begin
-                                pending <= 1'b1;
-                                solve_done <= 1'b1;
-                                last_iterations <= iteration;
-                            end
                         end
                     end
                     PHASE_SNAPSHOT: begin
@@ -802,7 +810,7 @@ module wdrc_solver (
         end
     end
 
-    wire abort = cancel || restart || (frame_end && solve_running);
+    wire abort = (cancel && !readback_write) || restart || (frame_end && solve_running);
 
     // BANK GROUPS
     // Group g holds bands 16g to 16g+15 of bank64 g. Ring position p holds the band
