@@ -30,7 +30,7 @@ r15     6126978   0e1ab20  route        -0.590    \-     -0.451   \-    0 (route
 r15     6126978   0e1ab20  sign-off     +0.154    0      +0.038   \-    0            2.512 (130,130 cells)
 r17     6126978   0e1ab20  release      +0.154    0      +0.038   \-    0            2.512 (r15's build)
 r20     6126978   a8cb07f  rebuild      \-        \-     \-       \-    \-           equal to r15 (every file)
-r21     6126978   e405f25  release      running   \-     \-       \-    \-           rebuild equal to r15 (every file)
+r21     6126978   e405f25  release      lost      \-     \-       \-    \-           rebuild equal to r15 (every file)
 ======= ========= ======== ============ ========= ====== ======== ===== ============ ==========================
 
 Records:
@@ -78,7 +78,7 @@ Records:
   synthesis to the views.
 - ``r21_release_1_0.rst``: the release run of 1.0 from a clean checkout of
   ``e405f25``: its rebuild equal to r15 in every file and its ``rebuilt``
-  check passing; its verdict was not yet in when the record was written.
+  check passing; its verdict was lost with the machine before it was read.
 
 The route and ECO round 1 rows of r10 are the flow's own readings of the
 extraction at each corner's capacitance, taken by the ECO round that

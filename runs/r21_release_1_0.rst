@@ -62,14 +62,13 @@ exceptions, clocks, sdc, constrained, routing, ir (1,925 s), lvs (2,354 s)
 and drc (2,441 s); the rtl, goals, faults and record checks were still to
 come.
 
-Not yet recorded
-----------------
+Not recorded
+------------
 
-This record was written while the sign-off was still running: at r17's
-pace, 1.3 times slower, the verdict follows at about 21:00, the own checks
-at about 21:25 and ``make release`` with ``MANIFEST.sha256`` just after,
-about 6 h 40 min after the start. The verdict, the figures, the own checks
-and the manifest's sums are therefore not in this record, and release 1.0
-is not declared. The rebuild being equal to r15's in every file, the
-figures are expected to equal r15's and r17's, but that is the run's to
-show.
+This record was written while the sign-off was still running, with the
+rtl, goals, faults and record checks, the own checks and ``make release``
+still to come. The machine was replaced before the next session, and the
+run's log and build folder went with it, so its verdict, figures, own checks
+and manifest were never read. Release 1.0 was not declared from this run.
+The RTL has since changed (the solver's read-back write, ``257bc38``), so no
+release is made from ``e405f25``.
