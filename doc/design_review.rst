@@ -57,7 +57,7 @@ First review
      - ``y*y`` needs 24 x 24 bits, and 32 exact squares reach 2^51 against a 44-bit accumulator: a tone 20 dB below full scale overflows.
      - major
      - Two 24 x 16 products (``y*yh``, ``y*yl``), the square scaled by 2^-8 into an unsigned 44-bit accumulator that holds 32 full-scale samples.
-     - ``cases`` (full-scale tone)
+     - ``cases`` (full-scale tone, all six frames: channel 40 passes 2^41 from frame 2, and an accumulator cut to 40 bits fails the outputs of frames 4 and 5)
    * - DR8
      - A steady 48.7 Hz tone: a 32-sample frame sees part of a period, so frame energy swings from -18 to +3 dB and the gains follow.
      - minor

@@ -1952,6 +1952,181 @@ task automatic run_idle_running();
     reg_expect(TARGET_REGS, REG_STATUS, STATUS_READY, STATUS_FIELDS, "STATUS after the first samples");
 endtask
 
+// RUN CLEARED AT THE END OF A SOLVE
+// Once held, words 496 to 511 of every bank64 must agree with SOLVE_INFO:
+// either the count is unchanged and all 64 words are the restart's zeros,
+// or one more solve is counted and all 64 words hold its weights. The
+// hazard is a clear that lands during the read-back write, whose place
+// depends on the solver's timing, so the clear time is bisected down to
+// one ring cycle from a bracket that the reference's polls give.
+localparam int CLEAR_TRIALS = 16;
+localparam int CLEAR_MARGIN = 16;   // ring cycles, covers the write's crossing
+
+logic [63:0] clear_reference [64];
+logic [63:0] clear_words [64];
+int clear_low = 0;
+int clear_high = 0;
+
+function automatic int ring_cycles(input longint cycles);
+    return int'(cycles * clk_period_ps / RING_PERIOD_PS);
+endfunction
+
+// Frame 0 of the loaded case from a restart, with run cleared aim ring
+// cycles after the edge that captures its 32nd sample. A negative aim is
+// the reference: SOLVE_INFO is polled until the solve counts and run is
+// cleared a sample period later.
+task automatic clear_trial(input int aim, output bit counted);
+    logic [31:0] info_before;
+    logic [31:0] info;
+    longint frame_end;
+    longint poll_start;
+    longint poll_unchanged;
+    int frame [4];
+    bit complete;
+    int moved;
+    int nonzero;
+    int differ;
+    int first_nonzero;
+    int first_differ;
+    string what;
+
+    what = (aim < 0) ? "read-back reference" : $sformatf("run cleared %0d ring cycles after frame 0", aim);
+    reg_read(TARGET_REGS, REG_SOLVE_INFO, info_before);
+    start_and_wait_ready();
+    stream_reset();
+    replay_start(FRAME_SAMPLES);
+    wait (replay_next >= FRAME_SAMPLES);
+    frame_end = capture_edge[FRAME_SAMPLES - 1];
+
+    // clear at the aim, or after the count moves
+    if (aim >= 0) begin
+        queue_wait_after(frame_end * clk_period_ps + longint'(aim) * RING_PERIOD_PS);
+    end else begin
+        poll_unchanged = frame_end;
+        do begin
+            poll_start = clk_edge;
+            reg_read(TARGET_REGS, REG_SOLVE_INFO, info);
+            if (info[31:16] == info_before[31:16])
+                poll_unchanged = poll_start;
+        end while (info[31:16] == info_before[31:16] && clk_edge < frame_end + 2 * FRAME_SAMPLES * SAMPLE_SPACING);
+        clear_low = ring_cycles(poll_unchanged - frame_end) - CLEAR_MARGIN;
+        clear_high = ring_cycles(clk_edge - frame_end) + 1;
+        if (clear_low < 0)
+            clear_low = 0;
+        repeat (SAMPLE_SPACING) @(negedge clk);
+    end
+    reg_write(TARGET_REGS, REG_CONTROL, {30'h0, config_words[0][0], 1'b0});
+    poll_status(STATUS_HELD, STATUS_HELD, 50, {what, ": hold"});
+    replay_wait(what);
+
+    // count and read-back words
+    reg_read(TARGET_REGS, REG_SOLVE_INFO, info);
+    moved = int'(16'(info[31:16] - info_before[31:16]));
+    /*verilator unroll_disable*/
+    for (int b = 0; b < 4; b++)
+        send_frame(COMMAND_READ, b, 496, 16, frame[b]);
+    ring_drain();
+    /*verilator unroll_disable*/
+    for (int b = 0; b < 4; b++) begin
+        read_take(frame[b], b, 16, complete);
+        if (!complete)
+            fail($sformatf("%s: read-back of bank64_%0d lost its slots", what, b));
+        for (int i = 0; i < 16; i++)
+            clear_words[16 * b + i] = read_words[i];
+    end
+
+    // judgement
+    nonzero = 0;
+    differ = 0;
+    first_nonzero = -1;
+    first_differ = -1;
+    for (int i = 0; i < 64; i++) begin
+        if (clear_words[i] !== 64'h0) begin
+            nonzero++;
+            if (first_nonzero < 0)
+                first_nonzero = i;
+        end
+        if (aim < 0 ? (clear_words[i] & APPLIED_BITS) !== (read_back_words[i] & APPLIED_BITS)
+                    : clear_words[i] !== clear_reference[i]) begin
+            differ++;
+            if (first_differ < 0)
+                first_differ = i;
+        end
+    end
+    counted = moved == 1;
+    if (aim < 0) begin
+        if (moved != 1 || nonzero == 0 || differ != 0)
+            fail($sformatf("%s: SOLVE_INFO 0x%08h after 0x%08h, %0d of 64 words nonzero, %0d differ from read_back.hex",
+                           what, info, info_before, nonzero, differ));
+        clear_reference = clear_words;
+    end else if (moved > 1) begin
+        fail($sformatf("%s: SOLVE_INFO 0x%08h after 0x%08h counts %0d solves for one frame", what, info, info_before,
+                       moved));
+    end else if (moved == 0 && nonzero != 0) begin
+        fail($sformatf("%s: SOLVE_INFO count unchanged at %0d, yet %0d of 64 words hold weights (band %0d, bank64_%0d word %0d reads 0x%016h)",
+                       what, info[31:16], nonzero, first_nonzero, first_nonzero / 16, 496 + first_nonzero % 16,
+                       clear_words[first_nonzero]));
+    end else if (moved == 1 && differ != 0) begin
+        fail($sformatf("%s: one more solve counted, yet %0d of 64 words differ from the reference (band %0d, bank64_%0d word %0d reads 0x%016h, expected 0x%016h)",
+                       what, differ, first_differ, first_differ / 16, 496 + first_differ % 16, clear_words[first_differ],
+                       clear_reference[first_differ]));
+    end
+endtask
+
+// The reference, then each end of the bracket, moved outwards until it
+// holds, then halves down to one ring cycle.
+task automatic run_clear_read_back();
+    int trials;
+    int aim;
+    int low;
+    int high;
+    bit low_held;
+    bit high_held;
+    bit counted;
+    longint first_edge;
+
+    load_case("quiet_bands");
+    op_text = "quiet_bands";
+    host(OP_LOAD_READ_BACK);
+    load_fitting(1'b0);
+    write_config();
+    first_edge = clk_edge;
+
+    clear_trial(-1, counted);
+    low = clear_low;
+    high = clear_high;
+    low_held = 1'b0;
+    high_held = 1'b0;
+    trials = 1;
+    /*verilator unroll_disable*/
+    while (trials < CLEAR_TRIALS && !(low_held && high_held && high - low <= 1)) begin
+        if (!low_held)
+            aim = low;
+        else if (!high_held)
+            aim = high;
+        else
+            aim = (low + high) / 2;
+        clear_trial(aim, counted);
+        trials++;
+        if (counted) begin
+            if (!low_held && aim == low)
+                low = (low > 4 * CLEAR_MARGIN) ? low - 4 * CLEAR_MARGIN : 0;
+            high = aim;
+            high_held = 1'b1;
+        end else begin
+            if (!high_held && aim == high)
+                high = high + 4 * CLEAR_MARGIN;
+            low = aim;
+            low_held = 1'b1;
+        end
+    end
+    if (!(low_held && high_held && high - low == 1))
+        fail($sformatf("run cleared at the end of a solve: after %0d trials the count stays up to %0d%s and moves from %0d%s ring cycles after frame 0",
+                       trials, low, low_held ? "" : " (not seen)", high, high_held ? "" : " (not seen)"));
+    note($sformatf("run cleared at the end of a solve: the count moves between %0d and %0d ring cycles after frame 0, %0d trials, %0d cycles",
+                   low, high, trials, clk_edge - first_edge));
+endtask
+
 // WATCHDOG
 initial begin
     real limit_ns;
@@ -1960,8 +2135,8 @@ initial begin
     // constant waits, as for the clocks
     case (test_name)
         "cases": begin
-            limit_ns = 9.0e6;
-            #9.0e6;
+            limit_ns = 1.2e7;
+            #1.2e7;
         end
         "ring_rst", "ring_rules": begin
             limit_ns = 1.5e6;
@@ -1980,23 +2155,26 @@ end
 // Apart from the workload, half_load and idle, everything that needs a
 // fitting shares one run and one load of the image, since only 32 words per
 // bank differ between the two fittings and the flat fit comes last.
-// full_scale_tone runs two samples into frame 3, where the gains of its
-// frame 1 solve apply, as that is the solve that stops early. The other
-// shortened cases stop two samples into frame 2, after the first solved
-// gains, and the audio-rate case after four samples. noise_600 is broadband
-// noise one sample every 600 cycles, where the weight copy meets a longer
-// gap than at full load. quiet_bands is one frame whose solve is judged by
-// its applied weights, read back from the banks once it has finished.
+// full_scale_tone runs all six frames. Its channel 40 energy passes 2^41
+// from frame 2 on, so only the outputs of frames 4 and 5 judge the top bits
+// of the energy accumulators and of the solver's log2. The shortened cases
+// stop two samples into frame 2, after the first solved gains, and the
+// audio-rate case after four samples. noise_600 is broadband noise one
+// sample every 600 cycles, where the weight copy meets a longer gap than at
+// full load. quiet_bands is one frame whose solve is judged by its applied
+// weights, read back from the banks once it has finished, and then by runs
+// of the same frame with run cleared around the end of its solve.
 task automatic run_cases();
     run_idle();
     run_early_samples();
     run_rst_mid_traffic();
-    run_case("full_scale_tone", 3 * FRAME_SAMPLES + 2);
+    run_case("full_scale_tone", 0);
     run_case("tone_50hz", 2 * FRAME_SAMPLES + 2);
     run_case("audio_rate", 4);
     run_case("half_load", 2 * FRAME_SAMPLES + 2);
     run_case("noise_600", 2 * FRAME_SAMPLES + 2);
     run_case("quiet_bands", 0);
+    run_clear_read_back();
     run_case("flat_fit", 0);
     offer_extra(1);
     reset_in_pass(6, extra_capture);
