@@ -129,6 +129,10 @@ Clocks
 ``clk`` runs at 8.333 ns and ``ring_clk`` at 40 ns. Scan shift runs both at
 40 ns.
 
+After a compute reset the block stays held until ``CONTROL.run`` is set
+through the ring. A ring host must therefore be able to set it whenever
+``rst_n`` can be asserted.
+
 The port budgets count from the clock edge as it reaches a register inside
 the block, not from the edge at the clock pin. The constraints name that
 register with ``-reference_pin``. For each clock it is the register whose

@@ -23,7 +23,9 @@ port                dir   width  clock      edge  notes
 ``s_axis_tdata``    in    16     clk        west  two's complement sample
 ``m_axis_tvalid``   out   1      clk        east  one output sample per high cycle
 ``m_axis_tdata``    out   16     clk        east  two's complement sample
-``ring_clk``        in    1                 north fitting ring clock, 25 MHz
+``ring_clk``        in    1                 north fitting ring clock, 25 MHz at most. It may
+                                                      stop between fittings, and the compute domain
+                                                      runs, and takes a compute reset, without it.
 ``ring_rst_n``      in    1      async      north ring reset, active low
 ``ring_in_valid``   in    1      ring_clk   north byte strobe from the previous device
 ``ring_in_data``    in    8      ring_clk   north
@@ -87,7 +89,8 @@ byte    content
         forwarded and otherwise ignored.
 1       command: ``0x01`` write, ``0x02`` read. Other values make the block
         ignore the rest of the frame.
-2       target in bits [7:4], word address bit 8 in bit [0]
+2       target in bits [7:4], word address bit 8 in bit [0]. Bits [3:1] are
+        ignored.
 3       word address bits [7:0]
 4       word count minus one (1 to 256 words)
 5 ...   write: the words, least significant byte first.
@@ -103,6 +106,7 @@ target    resource                          word width   bytes per word
 9         ring registers (ring side)        32 bits      4
 ========= ================================= ============ ===================
 
+Bytes after the last word of a frame are forwarded and otherwise ignored.
 Targets 10 to 15 are ignored like an unknown command. The address increments
 after each word and wraps within 512 words. A write
 frame that ends inside a word discards that word. A read frame that ends early
@@ -136,14 +140,18 @@ bank write or read from the ring while running   refused: a write is discarded, 
 or while a restart is clearing                   zeros, and ``STATUS.refused`` is set
 bank access while held                           performed in arrival order
 register access at any time                      performed, in arrival order
-ring frame while the compute domain is in reset  a word due while the ring side sees the
-                                                 compute domain down (from the reset until
-                                                 about six ring cycles after it ends) cuts
-                                                 the frame: its remaining words are
-                                                 discarded, read slots return zeros, and
-                                                 ``RING_STATUS.compute_reset`` is set. A
-                                                 frame with no word due in that window is
-                                                 served.
+ring frame to targets 0 to 8 in a compute reset  a word due while the ring side sees the
+                                                 compute domain down cuts the frame: its
+                                                 remaining words are discarded, read slots
+                                                 return zeros, and
+                                                 ``RING_STATUS.compute_reset`` is set. A read
+                                                 cut this way may also set
+                                                 ``RING_STATUS.reply_late``. The ring side
+                                                 sees the domain down from the reset until
+                                                 the sixth ``ring_clk`` edge after ``rst_n``
+                                                 rises, or the seventh when a synchronizer
+                                                 resolves late, and never past it. A frame
+                                                 with no word due in that window is served.
 compute reset while words are queued             the queued words are discarded with the frame
 ring reset while a word crosses                  the word is written whole or not at all
 pass and solver on one ``bank64`` cycle          the pass wins; the solver waits for a free cycle
@@ -151,9 +159,11 @@ solver weight copy and the next pass             the copy of channel c finishes 
                                                  reads section 7 of channel c (timing table in
                                                  the specification)
 sample during hold, clearing or reset            see the sample stream table
-``CONTROL.run`` cleared during a pass            the pass and its output finish, the solve and its
+``CONTROL.run`` cleared                          the pass and its output finish, the solve and its
                                                  weight copy are cancelled, ``STATUS.held``
-                                                 rises when nothing is in flight
+                                                 rises when nothing is in flight. A solve
+                                                 whose weights are computed has finished, so
+                                                 its read-back write completes first.
 ``CONTROL.run`` set                              restart: states cleared, initial gains applied,
                                                  ``STATUS.ready`` rises when done
 ================================================ ==================================================
@@ -175,26 +185,32 @@ A compute reset alone:
 - loses the samples and outputs in flight, and ignores samples while it lasts,
 - keeps every SRAM word,
 - flushes the ring-to-compute and compute-to-ring FIFOs on both sides. The
-  ring domain keeps forwarding bytes, cuts the current frame and any frame
-  that starts during the reset, and sets ``RING_STATUS.compute_reset``.
+  ring domain keeps forwarding bytes, cuts each frame of targets 0 to 8 that
+  has a word due in the window given under Resources shared by requests, and
+  sets ``RING_STATUS.compute_reset`` when it cuts a frame or discards queued
+  words. Frames of target 9 are served.
 
 A ring reset alone:
 
 - stops forwarding. ``ring_out_valid`` is low during the reset and stays low
   after it until ``ring_in_valid`` has been low for one cycle, so the next
-  device never sees the tail of a cut frame,
+  device never sees the tail of a cut frame. Bytes taken at the first two
+  ``ring_clk`` edges that sample ``ring_rst_n`` low may still be forwarded,
+  and a word that they complete may still be written, whole,
 - makes the frame parser wait for a cycle with ``ring_in_valid`` low,
 - flushes both FIFOs. A word is written to a bank whole or not at all,
 - leaves the compute domain running, its registers unchanged.
 
-An access may be offered in the first cycle after either reset ends, and its
-outcome is defined. The ring parser needs three ``ring_clk`` edges to leave
+A reset pulse shorter than one period of its clock may be ignored. An access
+may be offered in the first cycle after either reset ends, and its outcome is
+defined. The ring parser needs three ``ring_clk`` edges to leave
 reset, so the first byte of a frame is taken from the fourth edge at which
 ``ring_rst_n`` is sampled high, after a cycle with ``ring_in_valid`` low. A
 frame that starts earlier is neither parsed nor forwarded. After a compute
 reset, a ring frame that starts in the first ring cycle after ``rst_n`` rises
-is served once the FIFO flush handshake reopens (four to seven ``clk`` edges),
-or cut with ``RING_STATUS.compute_reset`` set if a word of it arrives before.
+is served if none of its words is due inside the window given under Resources
+shared by requests, and is cut with ``RING_STATUS.compute_reset`` set
+otherwise.
 A sample offered in the first cycle after ``rst_n`` rises is ignored while the
 synchronized reset is still asserted and is otherwise dropped and counted,
 since the block is held.
@@ -215,13 +231,16 @@ Registers
 ---------
 
 Compute-side registers (target 8) are 32 bits wide. Sticky status bits are
-cleared by writing 1.
+cleared by writing 1. Unused bits read as 0, and writes to them are ignored,
+in ``RING_STATUS`` as well.
 
 ======= =================== ==== =========== ===================================================
 word    name                kind reset       fields
 ======= =================== ==== =========== ===================================================
 0       ``CONTROL``         RW   0           [0] ``run``, [1] ``full_solve``: every solve runs
-                                             all eight iterations
+                                             all eight iterations. A restart starts when
+                                             ``run`` goes from 0 to 1. Writing ``run`` = 1
+                                             while it is 1 changes only ``full_solve``.
 1       ``STATUS``          RO,  0x1         [0] ``held``, [1] ``ready``, [2] ``dropped``,
                             W1C              [3] ``refused``, [4] ``solve_late``
 2       ``DROP_COUNT``      RO,  0           [15:0] dropped samples, saturating. Any write
@@ -233,7 +252,8 @@ word    name                kind reset       fields
 7       ``CLASS_LOW``       RW   0x78006000  [15:0] ``tau1``, [31:16] ``tau2``, Q6.10
 8       ``CLASS_HIGH``      RW   0x00009000  [15:0] ``tau3``, Q6.10
 9       ``SOLVE_INFO``      RO   0           [3:0] iterations of the last solve,
-                                             [31:16] completed solves, wrapping
+                                             [31:16] completed solves, wrapping. Kept
+                                             across a restart, cleared by a compute reset.
 10      ``IDENT``           RO   0xD5C00001  block identity and revision
 ======= =================== ==== =========== ===================================================
 
@@ -242,15 +262,30 @@ Reads of unlisted words return zero, and writes to them are ignored.
 ``STATUS.held`` is 1 when ``run`` is 0 and no pass, output or solve is in
 flight. ``STATUS.ready`` is 1 when ``run`` is 1 and the restart has finished.
 ``STATUS.solve_late`` is set when a solve has not finished by the end of the
-following frame. That solve is then dropped and the previous gains stay.
+following frame. That solve is then dropped and the previous gains stay. A
+solve has finished, and is counted in ``SOLVE_INFO``, once its weights are
+computed.
+
+Verification can rely on two bounds:
+
+- ``STATUS.ready`` rises at most 881 cycles after ``run`` is set in a held
+  block.
+- ``STATUS.held`` rises at most one cycle after the last output, or at most
+  24 cycles after the clear when no pass or output is in flight.
+
+A write to ``SOLVER_STEP``, ``SMOOTHING``, ``TOLERANCE``, ``LOUDNESS``,
+``CLASS_LOW`` or ``CLASS_HIGH`` during a solve is used from the solver's next
+read of that field, band by band, so that one solve can mix old and new
+values. A write between solves acts from the next solve.
 
 Ring-side register (target 9):
 
 ======= =================== ==== ===== ===================================================
 word    name                kind reset fields
 ======= =================== ==== ===== ===================================================
-0       ``RING_STATUS``     RO,  0     [0] ``compute_reset``: a frame was cut because the
-                            W1C        compute domain was in reset, [1] ``overflow``: a word
+0       ``RING_STATUS``     RO,  0     [0] ``compute_reset``: a frame of targets 0 to 8 was
+                            W1C        cut, or queued words were discarded, because the
+                                       compute domain was in reset, [1] ``overflow``: a word
                                        was lost on a full FIFO, [2] ``reply_late``
 ======= =================== ==== ===== ===================================================
 

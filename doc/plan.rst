@@ -305,6 +305,10 @@ Frame and solve
   pass is lane A channel 0 at ``G0 + 52``.
 - A solve still running at that point is dropped, ``STATUS.solve_late`` is set,
   and the previous gains stay. The next solve then starts.
+- A solve has finished once its applied weights are computed. Its 16
+  read-back writes into words 496 to 511 then always complete, whether the
+  frame ends or ``run`` is cleared meanwhile, so those words and
+  ``SOLVE_INFO`` describe the same solve.
 
 Demand and supply for an eight-iteration solve at full load (one frame,
 18,432 cycles). The last row is the solver's own sequence, which binds:
@@ -368,7 +372,7 @@ word          content
 ``128 + q``   coefficient word 1: [15:0] ``a2``, [19:16] ``sh``, and in
               section 7 [23:20] ``ash``, [47:32] ``a0``, [63:48] ``a1``
               (applied). Other bits are zero.
-``256 + q``   state: [23:0] ``y[n-1]``, [47:24] ``y[n-2]``
+``256 + q``   state: [23:0] ``y[n-1]``, [47:24] ``y[n-2]``, other bits zero
 384-415       ``LOG2``: entry m in word ``384 + m/4``, bits ``16*(m%4)`` up
 416-447       ``EXP2``: entry m in word ``416 + m/4``
 448-475       targets: entry ``7i + p`` in word ``448 + (7i+p)/4``, bits
@@ -379,12 +383,15 @@ word          content
               up, signed Q4.11
 496-511       applied weights of the last finished solve, for read-back:
               ``496 + i`` holds ``ash``, ``a0``, ``a1`` of band i in the bit
-              positions of coefficient word 1. A restart writes zeros.
+              positions of coefficient word 1, whether or not the weight
+              copy has applied them yet. A restart writes zeros.
 ============= ==============================================================
 
-The write into section 7 is masked to bits [63:32] and [23:20]. The
-applied-weight fields of section 7, the state words and words 496 to 511
-need not be loaded, since a restart writes them.
+``q = 8i + s`` for section s of band i. Lane 2b holds bands 0 to 7 of the
+bank, and lane 2b+1 holds bands 8 to 15. The write into section 7 is masked
+to bits [63:32] and [23:20]. The applied-weight fields of section 7, the
+state words and words 496 to 511 need not be loaded, since a restart writes
+them.
 
 ``bank32`` b (``RM_IHPSG13_1P_512x32_c2_bm_bist``) holds the spreading
 weights of bands 16b to 16b+15. Weight ``W[i][c][k]`` (band i of the bank,
@@ -428,9 +435,15 @@ Hold and run
 With ``run`` = 0 the block starts no pass and no solve, drops and counts
 samples and sends no output. Clearing ``run`` lets a pass in flight finish and
 send its output, cancels the solve and its weight copy, and raises
-``STATUS.held`` once nothing is in flight. The ring reaches the banks only
-while ``held`` is 1, so ring writes never meet a pass or a solve. Setting
+``STATUS.held`` once nothing is in flight. A solve in its read-back writes has
+already finished, so those writes complete first. The ring reaches the banks
+only while ``held`` is 1, so ring writes never meet a pass or a solve. Setting
 ``run`` starts a restart. ``run`` is 0 after a compute reset.
+
+A clear of ``run`` stops a weight copy under way, which leaves section 7's
+applied fields partly written. A clear during a restart leaves those fields,
+the state words and words 496 to 511 partly written. The next restart writes
+all of them.
 
 Clock gating
 ------------
