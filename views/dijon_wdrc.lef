@@ -158,7 +158,7 @@ MACRO dijon_wdrc
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1613.18 1855.26 1613.38 1855.98 ;
+        RECT  1614.14 1855.26 1614.34 1855.98 ;
     END
   END ring_clk
   PIN ring_in_data[0]
@@ -230,7 +230,7 @@ MACRO dijon_wdrc
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1614.14 1855.26 1614.34 1855.98 ;
+        RECT  1611.26 1855.26 1611.46 1855.98 ;
     END
   END ring_in_valid
   PIN ring_out_data[0]
@@ -238,7 +238,7 @@ MACRO dijon_wdrc
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1440.38 1855.26 1440.58 1855.98 ;
+        RECT  1401.98 1855.26 1402.18 1855.98 ;
     END
   END ring_out_data[0]
   PIN ring_out_data[1]
@@ -246,7 +246,7 @@ MACRO dijon_wdrc
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1441.34 1855.26 1441.54 1855.98 ;
+        RECT  1402.94 1855.26 1403.14 1855.98 ;
     END
   END ring_out_data[1]
   PIN ring_out_data[2]
@@ -254,7 +254,7 @@ MACRO dijon_wdrc
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1442.3 1855.26 1442.5 1855.98 ;
+        RECT  1403.9 1855.26 1404.1 1855.98 ;
     END
   END ring_out_data[2]
   PIN ring_out_data[3]
@@ -262,7 +262,7 @@ MACRO dijon_wdrc
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1443.26 1855.26 1443.46 1855.98 ;
+        RECT  1404.86 1855.26 1405.06 1855.98 ;
     END
   END ring_out_data[3]
   PIN ring_out_data[4]
@@ -270,7 +270,7 @@ MACRO dijon_wdrc
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1444.22 1855.26 1444.42 1855.98 ;
+        RECT  1405.82 1855.26 1406.02 1855.98 ;
     END
   END ring_out_data[4]
   PIN ring_out_data[5]
@@ -278,7 +278,7 @@ MACRO dijon_wdrc
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1445.18 1855.26 1445.38 1855.98 ;
+        RECT  1406.78 1855.26 1406.98 1855.98 ;
     END
   END ring_out_data[5]
   PIN ring_out_data[6]
@@ -286,7 +286,7 @@ MACRO dijon_wdrc
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1446.14 1855.26 1446.34 1855.98 ;
+        RECT  1407.74 1855.26 1407.94 1855.98 ;
     END
   END ring_out_data[6]
   PIN ring_out_data[7]
@@ -294,7 +294,7 @@ MACRO dijon_wdrc
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1447.1 1855.26 1447.3 1855.98 ;
+        RECT  1408.7 1855.26 1408.9 1855.98 ;
     END
   END ring_out_data[7]
   PIN ring_out_valid
@@ -462,7 +462,7 @@ MACRO dijon_wdrc
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1329.98 0 1330.18 0.72 ;
+        RECT  1330.94 0 1331.14 0.72 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -470,7 +470,7 @@ MACRO dijon_wdrc
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1329.02 0 1329.22 0.72 ;
+        RECT  1329.98 0 1330.18 0.72 ;
     END
   END scan_in[0]
   PIN scan_in[1]
@@ -478,7 +478,7 @@ MACRO dijon_wdrc
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1325.18 0 1325.38 0.72 ;
+        RECT  1329.02 0 1329.22 0.72 ;
     END
   END scan_in[1]
   PIN scan_in[2]
@@ -486,7 +486,7 @@ MACRO dijon_wdrc
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1327.1 0 1327.3 0.72 ;
+        RECT  1325.18 0 1325.38 0.72 ;
     END
   END scan_in[2]
   PIN scan_in[3]
@@ -494,7 +494,7 @@ MACRO dijon_wdrc
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1334.78 0 1334.98 0.72 ;
+        RECT  1331.9 0 1332.1 0.72 ;
     END
   END scan_in[3]
   PIN scan_in[4]
@@ -502,7 +502,7 @@ MACRO dijon_wdrc
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1616.06 0 1616.26 0.72 ;
+        RECT  1613.18 0 1613.38 0.72 ;
     END
   END scan_in[4]
   PIN scan_in[5]
@@ -510,7 +510,7 @@ MACRO dijon_wdrc
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1621.82 0 1622.02 0.72 ;
+        RECT  1617.02 0 1617.22 0.72 ;
     END
   END scan_in[5]
   PIN scan_in[6]
@@ -534,7 +534,7 @@ MACRO dijon_wdrc
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1324.22 0 1324.42 0.72 ;
+        RECT  1328.06 0 1328.26 0.72 ;
     END
   END scan_out[0]
   PIN scan_out[1]
@@ -542,7 +542,7 @@ MACRO dijon_wdrc
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1328.06 0 1328.26 0.72 ;
+        RECT  1327.1 0 1327.3 0.72 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -550,7 +550,7 @@ MACRO dijon_wdrc
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1335.74 0 1335.94 0.72 ;
+        RECT  1324.22 0 1324.42 0.72 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -558,7 +558,7 @@ MACRO dijon_wdrc
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1488.38 0 1488.58 0.72 ;
+        RECT  1616.06 0 1616.26 0.72 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -566,7 +566,7 @@ MACRO dijon_wdrc
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1620.86 0 1621.06 0.72 ;
+        RECT  1621.82 0 1622.02 0.72 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -574,7 +574,7 @@ MACRO dijon_wdrc
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1619.9 0 1620.1 0.72 ;
+        RECT  1620.86 0 1621.06 0.72 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -582,7 +582,7 @@ MACRO dijon_wdrc
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1618.94 0 1619.14 0.72 ;
+        RECT  1619.9 0 1620.1 0.72 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -590,7 +590,7 @@ MACRO dijon_wdrc
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1617.98 0 1618.18 0.72 ;
+        RECT  1618.94 0 1619.14 0.72 ;
     END
   END scan_out[7]
   PIN test_mode
@@ -598,7 +598,7 @@ MACRO dijon_wdrc
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1617.02 0 1617.22 0.72 ;
+        RECT  1617.98 0 1618.18 0.72 ;
     END
   END test_mode
   PIN VSS
