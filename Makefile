@@ -160,8 +160,8 @@ check-bad: $(BUILD_DIR)/place.odb $(call src,flow/check_floorplan.tcl tests/floo
 	! CHECK_DB=$(BUILD_DIR)/damaged_place.odb $(OPENROAD) flow/check_floorplan.tcl > $(BUILD_DIR)/check_bad.log 2>&1
 	grep -q '^FAIL stack/west: bank64_0 stands 1.44 um above bank64_2' $(BUILD_DIR)/check_bad.log
 	grep -q '^FAIL side/.*1.*u_bank32.*: [1-9][0-9]* rows' $(BUILD_DIR)/check_bad.log
-	grep -q '^FAIL' $(BUILD_DIR)/check_bad.log
-	@echo "PASS check-bad: the damaged floorplan fails the stack gap and the macro side"
+	grep -q '^FAIL outline: ' $(BUILD_DIR)/check_bad.log
+	@echo "PASS check-bad: the damaged floorplan fails the stack gap, the macro side and the outline"
 	rm -f $(BUILD_DIR)/damaged_place.odb
 
 early: $(BUILD_DIR)/place.odb

@@ -39,6 +39,8 @@ set row_height 3.78
 # OUTLINE AND UTILIZATION
 # The floorplan records the cell area it sized the core from. The macro area
 # is measured here, and the target utilization and aspect are the plan's.
+# The width is rounded up to whole sites and the height, from that width, up
+# to whole rows, as the floorplan rounds them.
 set target 0.54
 set aspect 1.6
 set found [odb::dbDoubleProperty_find $block plan_cell_area_um2]
@@ -54,9 +56,9 @@ if {$found eq "NULL"} {
 } else {
     set cell_area [$found getValue]
     set area [expr {($cell_area + $macro_area) / $target}]
-    set width [expr {sqrt($aspect * $area)}]
-    set height [expr {$width / $aspect}]
-    result outline [expr {abs($core_width - $width) < $site_width && abs($core_height - $height) < $row_height}] \
+    set width [expr {ceil(sqrt($aspect * $area) / $site_width) * $site_width}]
+    set height [expr {ceil($width / $aspect / $row_height) * $row_height}]
+    result outline [expr {abs($core_width - $width) < 1e-3 && abs($core_height - $height) < 1e-3}] \
         [format "core %.2f x %.2f um, formula %.2f x %.2f um from %.0f um2 of cells and %.0f um2 of macros" \
             $core_width $core_height $width $height $cell_area $macro_area]
     set planned [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]

@@ -29,4 +29,9 @@ foreach inst [list $lower $corner] {
     $inst setPlacementStatus FIRM
 }
 
+# PLANNED AREA
+# The recorded cell area 2% up, so the core no longer follows the formula.
+set planned [odb::dbDoubleProperty_find $block plan_cell_area_um2]
+$planned setValue [expr {[$planned getValue] * 1.02}]
+
 write_db $::env(DAMAGED_DB)
