@@ -5,17 +5,11 @@ Dijon-WDRC integration notes
 It runs on ``clk`` and on the fitting ring clock ``ring_clk``, which are
 asynchronous to each other. Port behaviour is in the interface note.
 
-The block described here is the final block of run r15, built in one
-``make signoff`` from a clean checkout (RTL ``6126978``, flow and constraints
-``0e1ab20``). Its sign-off with ``--record`` printed SIGNOFF PASS. Run r17
-judged the same build with ``make signoff RELEASE=1`` and printed SIGNOFF
-PASS at the release bars, with 31 checks that include the comparison with the
-recorded figures and the planted faults, and all own checks passed after it.
-Run r21, the release run of 1.0 from a clean checkout of ``e405f25``,
-rebuilt the block equal to r15 in every file (netlists, DEF, SPEF, views,
-and the GDS but for its header dates); its verdict was not yet in when these
-notes were written, so release 1.0 is not declared here.
-Each figure below names the run it comes from.
+The block described here is the final block of run r22, built from a clean
+clone of ``257bc38`` with an empty build folder, whose layout stages and
+constraints are those of r15. Its sign-off with ``--record`` printed SIGNOFF
+PASS with 31 checks, and every own check passed on it. Release 1.0 is not
+declared. Each figure below names the run it comes from.
 
 Views
 -----
@@ -60,15 +54,15 @@ chip should take the block from such a folder as a whole and check it with
 pins on their edges and layers with nothing on TopMetal2, both netlists
 linked against the kit, and a chip netlist that holds the block as a black
 box, timed with each corner's model against the port budgets (54 of 54
-items pass on the committed views, r19). Two limits of the models remain.
+items pass on the committed views, r22). Two limits of the models remain.
 ``write_timing_model`` writes only the late clock-to-output arc, so a chip
 hold check on ``m_axis_*`` and ``ring_out_*`` that uses the model is
 optimistic by the spread between the early and the late path, and ``VDD``
 and ``VSS`` appear in the models as plain input pins. The hold margins of
-those ports at the fast corner are +0.396 ns and +0.501 ns (r19).
+those ports at the fast corner are +0.383 ns and +0.448 ns (r22).
 
 The LEF, both timing models, the SDC and the compressed netlist are also
-committed in ``views/``, written from the final database of r15. The
+committed in ``views/``, written from the final database of r22. The
 ``rebuilt`` check of sign-off compares each with the copy just built, the
 timing models within 1% or 0.5 ps. A rebuild that moves a view fails sign-off
 until the committed copy is renewed. The GDS, the netlist with supply
@@ -78,7 +72,7 @@ Outline and pins
 ----------------
 
 The die is 2,947.68 x 1,855.98 um (5,470,835 um2), long side west to east,
-with its origin at the lower left corner (r15). The core is 2,927.52 x
+with its origin at the lower left corner (r22). The core is 2,927.52 x
 1,833.30 um, inset 10.08 um from the west and east edges and 11.34 um from the
 south and north edges. The block draws Metal1 to TopMetal1 and has no shape
 on TopMetal2, which is left to the chip. The LEF obstructs Metal1 to TopMetal1
@@ -111,16 +105,16 @@ by the figures below.
 ======== =========== ======== =========
 net      drop        limit    run
 ======== =========== ======== =========
-``VDD``  0.107%      3%       r15
-         (1.28 mV)
-``VSS``  0.046%      3%       r15
-         (0.548 mV)
+``VDD``  0.045%      3%       r22
+         (0.542 mV)
+``VSS``  0.048%      3%       r22
+         (0.571 mV)
 ======== =========== ======== =========
 
-The drop was judged at the sign-off power of 48.61 mW (standard cells and
+The drop was judged at the sign-off power of 49.29 mW (standard cells and
 SRAMs, typical corner), which averages the whole workload run with the fitting
-load. Full load draws 115.0 mW (see Power). Scaled by power alone, the drop on
-``VDD`` at full load would be about 0.25%. The drop of the chip grid adds to
+load. Full load draws 116.3 mW (see Power). Scaled by power alone, the drop on
+``VSS`` at full load would be about 0.11%. The drop of the chip grid adds to
 these figures.
 
 Clocks
@@ -148,10 +142,9 @@ registers on each interface see the edge at the same time. ``clk`` and
 ``ring_clk`` must reach the block pins earlier than the chip registers by the
 insertion delays below. The timing models carry the clock insertion as
 minimum and maximum clock tree path arcs of ``clk`` and ``ring_clk``, which a
-chip tool can balance against. At the slow corner they state 3.309 and
-4.318 ns for ``clk`` and 1.467 and 1.606 ns for ``ring_clk`` (rise, r19).
-The minimum lies below the earliest register in the table below, and the
-models do not name the pin that sets it. Note
+chip tool can balance against. At the slow corner they state 3.625 and
+5.404 ns for ``clk`` and 1.543 and 1.708 ns for ``ring_clk`` (rise, r22),
+and the models do not name the pins that set them. Note
 that a chip timed with an ideal clock shifts the block's checks by these
 arcs rather than by the mean below, so the chip should time the block with
 its propagated tree. If the pins were clocked as late as the chip
@@ -159,38 +152,35 @@ registers, the registers of the block would see the edge later by the whole
 insertion delay. The inputs would need that much more hold, and the outputs
 would lose as much of their budget.
 
-Insertion delay from the clock pin to the registers, in ns (r15):
+Insertion delay from the clock pin to the registers, in ns (r22):
 
-============ ======== ========= ============== ===============
-clock        corner   mean      registers      sign-off mean,
-                                               buffer at pin
-============ ======== ========= ============== ===============
-``clk``      slow     3.909     3.54 to 4.26   4.428
-``clk``      typical  2.509     2.27 to 2.70   2.798
-``clk``      fast     1.712     1.54 to 1.84   1.868
-``ring_clk`` slow     1.553     1.48 to 1.58   2.212
-``ring_clk`` typical  1.013     0.95 to 1.04   1.368
-``ring_clk`` fast     0.697     0.66 to 0.72   0.883
-============ ======== ========= ============== ===============
+============ ======== ============== ===============
+clock        corner   register mean  sign-off mean,
+                                     buffer at pin
+============ ======== ============== ===============
+``clk``      slow     4.290          4.941
+``clk``      typical                 3.110
+``clk``      fast     1.896          2.072
+``ring_clk`` slow     1.643          2.096
+``ring_clk`` typical                 1.312
+``ring_clk`` fast     0.726          0.862
+============ ======== ============== ===============
 
-The delays from the pin were computed for these notes on the final database
-of r15 in OpenROAD, one corner per session, with the extraction of the views
-at the capacitance of that corner and the functional constraints read without
-their driving cells, as for the timing models. The arrival of each register
-is taken midway between its early and late value (5% OCV). The mean is taken
-over the registers of the clock, with clock gates and SRAM clock pins left
-out, and it is the mean by which the reference register is chosen. The
-registers column gives the earliest and the latest register. The sign-off
-means (r15) were read with the ``sg13g2_buf_2`` of the constraints driving
-each clock pin, and they include the delay of that buffer into the pin load.
-The same sessions, with the driving cells read, reproduce them within 3 ps.
+The register means are those that ``make read-views`` reads on the views,
+with the extraction of each corner and the functional constraints read
+without their driving cells, as for the timing models. They are the means
+by which the constraints choose each clock's reference register, taken over
+the registers of the clock. The sign-off means were read with the
+``sg13g2_buf_2`` of the constraints driving each clock pin, and they
+include the delay of that buffer into the pin load. The typical corner has
+no timing model, so it has no register mean.
 
-The port registers lie within 0.213 ns of the mean for ``clk`` and 0.070 ns
-for ``ring_clk`` at the slow corner (sign-off, r15). Sign-off timed each port
+The port registers lie within 0.105 ns of the mean for ``clk`` and 0.078 ns
+for ``ring_clk`` at the slow corner (sign-off, r22). Sign-off timed each port
 from the arrival at its port register against the reference, and this spread
 is already inside the budgets. The clock pins load the driver of the chip with
-0.164 pF (``clk``) and 0.226 pF (``ring_clk``) at the slow corner and 0.135 pF
-and 0.184 pF at the fast corner (timing models of r15).
+0.233 pF (``clk``) and 0.141 pF (``ring_clk``) at the slow corner and 0.189 pF
+and 0.117 pF at the fast corner (timing models of r22).
 
 Port budgets
 ------------
@@ -227,7 +217,7 @@ Scan chains
 -----------
 
 The block has full scan with eight chains from ``scan_in[i]`` to
-``scan_out[i]``, stitched by placement (r15):
+``scan_out[i]``, stitched by placement (r22):
 
 ======= ============ ============
 chain   clock        flops
@@ -237,9 +227,9 @@ chain   clock        flops
 7       ``ring_clk`` 472
 ======= ============ ============
 
-All 21,037 scan flops are on a chain (``make check-final``, r17), and ``make
+All 21,037 scan flops are on a chain (``make check-final``, r22), and ``make
 scan-flush`` shifted zeros, ones and random data through the eight chains of
-the netlist of the layout (r17).
+the netlist of the layout (r22).
 
 In functional mode ``scan_en`` and ``test_mode`` are held at 0. In shift mode
 both are held at 1. Each flop then takes its scan input, the clock gates are
@@ -257,21 +247,21 @@ Power
 
 Power at the typical corner (1.20 V, 25 C), from the activity of the bench on
 the final netlist with the nominal extraction and propagated clocks, with all
-pins annotated (``make power``, r17 on the block of r15):
+pins annotated (``make power``, r22):
 
 =================================== ============== ==========
 load                                standard cells SRAMs
 =================================== ============== ==========
-full, one sample per 576 cycles     92.61 mW       22.40 mW
-half, one sample per 1,152 cycles   47.08 mW       3.23 mW
-idle, running without input         3.11 mW        0.002 mW
+full, one sample per 576 cycles     93.87 mW       22.40 mW
+half, one sample per 1,152 cycles   47.81 mW       3.23 mW
+idle, running without input         3.28 mW        0.002 mW
 =================================== ============== ==========
 
-Idle standard-cell power is 3.36% of full load, against a bar of 15%, and
-half load is 50.83%, against a bar of 60%. The ratios count standard cells
+Idle standard-cell power is 3.50% of full load, against a bar of 15%, and
+half load is 50.93%, against a bar of 60%. The ratios count standard cells
 only. The SRAM figures come from the SRAM Liberty files of the kit at the
 typical corner and are not judged. Of the flops, 99.44% (20,919) sit behind a
-clock gate, against a bar of 90% (``make gated-share-final``, r17).
+clock gate, against a bar of 90% (``make gated-share-final``, r22).
 
 Physical verification
 ---------------------
@@ -279,16 +269,15 @@ Physical verification
 ================ =============================================================== =====
 check            result                                                          run
 ================ =============================================================== =====
-DRC, main deck   590 rules, no marker, SRAMs as black boxes, density not checked r15
-DRC, extra rules main deck and the extra rules of the kit (272 rules), 862 rules   r13
-                 in all, no marker on the final GDS of r12, which has the same
-                 floorplan, SRAMs as black boxes, density not checked
-LVS              11 of 11 items pass, with 318,654 instances, 130,289 nets and   r15
+DRC, main deck   590 rules, no marker, SRAMs as black boxes, density not checked r22
+DRC, extra rules not yet judged on r22's GDS; no marker on the final GDS of r12     r18
+                 (r13) and of r15 (r18), which have the same floorplan
+LVS              11 of 11 items pass, with 318,198 instances, 132,272 nets and   r22
                  76 ports compared and the SRAMs as black boxes
-antenna          no net breaks an antenna rule                                   r15
-routing          no router violation, open or short                              r15
+antenna          no net breaks an antenna rule                                   r22
+routing          no router violation, open or short                              r22
 ================ =============================================================== =====
 
-The extra rules also found no marker on the final GDS of r15 (r18: 272
-rules of the maximal deck besides the main deck, SRAMs as black boxes,
-density not checked).
+The extra rules are the kit's 272 rules of the maximal deck besides the main
+deck, run by ``make drc-extra`` with the SRAMs as black boxes and density not
+checked.

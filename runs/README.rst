@@ -31,6 +31,9 @@ r15     6126978   0e1ab20  sign-off     +0.154    0      +0.038   \-    0       
 r17     6126978   0e1ab20  release      +0.154    0      +0.038   \-    0            2.512 (r15's build)
 r20     6126978   a8cb07f  rebuild      \-        \-     \-       \-    \-           equal to r15 (every file)
 r21     6126978   e405f25  release      lost      \-     \-       \-    \-           rebuild equal to r15 (every file)
+r22     257bc38   257bc38  global route -0.01     -0.01  0.00     0     \-           not recorded
+r22     257bc38   257bc38  route        -0.532    \-     -0.775   \-    0 (router)   not recorded
+r22     257bc38   de5593a  sign-off     +0.136    0      +0.043   \-    0            2.541 (132,104 cells)
 ======= ========= ======== ============ ========= ====== ======== ===== ============ ==========================
 
 Records:
@@ -79,6 +82,10 @@ Records:
 - ``r21_release_1_0.rst``: the release run of 1.0 from a clean checkout of
   ``e405f25``: its rebuild equal to r15 in every file and its ``rebuilt``
   check passing; its verdict was lost with the machine before it was read.
+- ``r22_solver_read_back.rst``: the solver's read-back fix, its bench
+  tests, the full-scale tone case in full, and the new layout with its
+  sign-off and own checks; ``r22_worst_paths.txt`` and
+  ``r22_MANIFEST.sha256`` go with it.
 
 The route and ECO round 1 rows of r10 are the flow's own readings of the
 extraction at each corner's capacitance, taken by the ECO round that
