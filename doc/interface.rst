@@ -161,9 +161,8 @@ solver weight copy and the next pass             the copy of channel c finishes 
 sample during hold, clearing or reset            see the sample stream table
 ``CONTROL.run`` cleared                          the pass and its output finish, the solve and its
                                                  weight copy are cancelled, ``STATUS.held``
-                                                 rises when nothing is in flight. A solve
-                                                 whose weights are computed has finished, so
-                                                 its read-back write completes first.
+                                                 rises when nothing is in flight, a
+                                                 read-back write under way included
 ``CONTROL.run`` set                              restart: states cleared, initial gains applied,
                                                  ``STATUS.ready`` rises when done
 ================================================ ==================================================

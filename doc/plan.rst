@@ -435,10 +435,10 @@ Hold and run
 With ``run`` = 0 the block starts no pass and no solve, drops and counts
 samples and sends no output. Clearing ``run`` lets a pass in flight finish and
 send its output, cancels the solve and its weight copy, and raises
-``STATUS.held`` once nothing is in flight. A solve in its read-back writes has
-already finished, so those writes complete first. The ring reaches the banks
-only while ``held`` is 1, so ring writes never meet a pass or a solve. Setting
-``run`` starts a restart. ``run`` is 0 after a compute reset.
+``STATUS.held`` once nothing is in flight, a read-back write under way
+included. The ring reaches the banks only while ``held`` is 1, so ring writes
+never meet a pass or a solve. Setting ``run`` starts a restart. ``run`` is 0
+after a compute reset.
 
 A clear of ``run`` stops a weight copy under way, which leaves section 7's
 applied fields partly written. A clear during a restart leaves those fields,
