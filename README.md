@@ -107,8 +107,8 @@ Closed:
   fails it, `tests/faults/energy_40_bits.patch`), and bisects a clear of
   `run` around the end of a solve to check `SOLVE_INFO` against words 496 to
   511. Its four runs take 25.1 s of CPU one after another (cases 20.2 s) with
-  a layout running on other cores, and sign-off read 16.9 s
-  (`rtl_simulation_s`), within the 40 s that keeps gatesim and mutants quick,
+  a layout running on other cores, and sign-off read 16.9 s and 23.0 s
+  (`rtl_simulation_s`) in two runs under load, within the 40 s that keeps gatesim and mutants quick,
   since every wait in it is a constant delay.
 - Constraints by mode (`constraints/`) and the flow to a final database and
   GDS (`flow/`): synthesis, scan, floorplan, power grid, placement, clock
