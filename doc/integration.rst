@@ -270,8 +270,7 @@ Physical verification
 check            result                                                          run
 ================ =============================================================== =====
 DRC, main deck   590 rules, no marker, SRAMs as black boxes, density not checked r22
-DRC, extra rules not yet judged on r22's GDS; no marker on the final GDS of r12     r18
-                 (r13) and of r15 (r18), which have the same floorplan
+DRC, extra rules main deck and the kit's extra rules, 862 rules in all, no marker r22
 LVS              11 of 11 items pass, with 318,198 instances, 132,272 nets and   r22
                  76 ports compared and the SRAMs as black boxes
 antenna          no net breaks an antenna rule                                   r22

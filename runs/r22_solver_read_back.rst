@@ -158,5 +158,12 @@ and ``make check-bad`` passed.
 ``make pictures``, ``make worst-paths`` (``runs/r22_worst_paths.txt``) and
 ``make release`` followed at ``5c97036``. ``runs/r22_MANIFEST.sha256`` is
 ``build/release/MANIFEST.sha256`` of that ``make release``, copied here.
-The kit's extra DRC rules (``make drc-extra``) were started on r22's final
-GDS at 08:16 and had not ended when this record was written.
+The kit's extra DRC rules ran on r22's final GDS with ``signoff run
+signoff/extra_rules.toml --only drc -j 4`` (what ``make drc-extra`` runs,
+with its own ``--out``), from 08:16 to 09:36. The maximal deck now runs in
+six parts beside the main deck's three; the longest took 4,388 s::
+
+    PASS  drc          3 of 3 items passed, 4773 s
+        pass deck: ran 862 KLayout rules; markers in /var/cache/dijon-build/r22-extra/drc
+        note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+        note: density was not checked

@@ -43,8 +43,8 @@ gated-share-final (99.44%), check-final (49 of 49, after the outline
 check's fix in `a5864c4`) and read-views (54 of 54). The hand-off views in
 `views/` are r22's. Release 1.0 is not declared: no release run has ended
 from a clean checkout (r21, of the block before this change, was lost
-unread when its machine was replaced), and the kit's extra DRC rules have
-no verdict yet on r22's GDS.
+unread when its machine was replaced). The kit's extra DRC rules found no
+marker on r22's final GDS (`make drc-extra`, 862 rules, 4,773 s).
 
 ## Targets and results
 
@@ -80,7 +80,7 @@ build at `de5593a`, check-final again at `5c97036`.
 | half-load power / full load | at most 60% | 50.93% (47.81 of 93.87 mW); SRAMs 22.40 mW at full load, not judged | `make power`, r22 |
 | static IR drop | 3% per rail | 0.045% on VDD, 0.048% on VSS, fed at the 696 points a net where 150 um TopMetal2 straps cross the TopMetal1 pins | `signoff` ir, r22 |
 | LVS | clean | 11 of 11 items pass, SRAMs as black boxes | `signoff` lvs, r22 |
-| DRC | clean | 0 markers with the main deck (590 rules); the kit's extra rules not yet run on r22's GDS (no marker on r15's, r18) | `signoff` drc, r22 |
+| DRC | clean | 0 markers with the main deck (590 rules); 0 markers with the kit's extra rules besides it (862 rules in all) | `signoff` drc and `make drc-extra`, r22 |
 | antennas | clean | no violation | `signoff` antenna, r22 |
 | router rules, opens, shorts | clean | no marker, no open or short | `signoff` routing, r22 |
 | scan chains | every chain flushes | 8 of 8 chains | `make scan-flush`, r22 |
@@ -154,10 +154,9 @@ Open:
   false` in `signoff/dijon_wdrc.toml`), as a release of a block over 10,000
   cells does, so `make drc-extra` runs them on their own through `signoff
   run --only drc` with `signoff/extra_rules.toml`. They found no marker on
-  r12's final GDS (r13) and on r15's (r18: the main deck's three parts and
-  the 272 rules of the maximal deck, 18,828 s). On r22's GDS they had no
-  verdict yet when this was written. The SRAMs are black boxes there and
-  density is not checked.
+  r12's final GDS (r13), on r15's (r18) and on r22's (862 rules in the
+  main deck's three parts and the maximal deck's six, 4,773 s at four
+  threads). The SRAMs are black boxes there and density is not checked.
 - After a clear of `run` in a block with nothing in flight, `STATUS.held`
   rises in the first cycle, falls again briefly while the solver takes its
   cancel through an empty realignment, and rises for good four cycles after
