@@ -270,7 +270,7 @@ Physical verification
 check            result                                                          run
 ================ =============================================================== =====
 DRC, main deck   590 rules, no marker, SRAMs as black boxes, density not checked r22
-DRC, extra rules main deck and the kit's extra rules, 862 rules in all, no marker r22
+DRC, extra rules main deck and the kit's extra rules, 862 rules, no marker         r22
 LVS              11 of 11 items pass, with 318,198 instances, 132,272 nets and   r22
                  76 ports compared and the SRAMs as black boxes
 antenna          no net breaks an antenna rule                                   r22
