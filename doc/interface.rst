@@ -267,8 +267,12 @@ computed.
 
 Verification can rely on two bounds:
 
-- ``STATUS.ready`` rises at most 881 cycles after ``run`` is set in a held
-  block.
+- ``STATUS.ready`` rises at most 896 cycles after ``run`` is set in a held
+  block. The restart takes 881 cycles when the solver's rings rest at their
+  start. A clear of ``run`` that cuts a solve's band-sum readout or snapshot
+  can leave a ring off its start. The restart then first turns each ring on
+  to its start, one position a cycle, which takes at most 15 cycles more,
+  since a ring has 16 positions.
 - ``STATUS.held`` rises at most one cycle after the last output, or at most
   24 cycles after the clear when no pass or output is in flight.
 

@@ -163,6 +163,13 @@ Open:
   the clear (seen on the bench's clears with a scratch monitor). The ring's bank accesses that the first
   pulse admits meet no solver access, since the solver only turns its band
   registers then, but a host that polls `held` can see it fall once.
+- A clear of `run` does not stop the solver's log pipeline, so after a
+  clear that cuts a solve's band-sum readout or snapshot, the values still
+  in it turn the scratch or level ring once the cancel's realignment has
+  ended, and the solver idles with that ring off its start. The next
+  restart realigns before it uses the rings, so no data is affected; only
+  its time grows, within the bound that the interface note (Registers)
+  gives.
 - r22's worst setup path (+0.136 ns) runs from the solver's bank request
   (`u_solver.g_group[0].request_reg`) to `bank64_0`'s data register, through
   a hold delay cell (0.68 ns); the next four (+0.277 to +0.301 ns) end at
