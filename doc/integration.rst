@@ -8,8 +8,10 @@ asynchronous to each other. Port behaviour is in the interface note.
 The block described here is the final block of run r22, built from a clean
 clone of ``257bc38`` with an empty build folder, whose layout stages and
 constraints are those of r15. Its sign-off with ``--record`` printed SIGNOFF
-PASS with 31 checks, and every own check passed on it. Release 1.0 is not
-declared. Each figure below names the run it comes from.
+PASS with 31 checks, and every own check passed on it. Release 1.0 is run
+r23: a clean checkout of ``e2e7d5f`` rebuilt the same block file for file
+(dates in the GDS and SPEF headers aside) and passed sign-off at the release
+bars and every own check. Each figure below names the run it comes from.
 
 Views
 -----

@@ -34,6 +34,7 @@ r21     6126978   e405f25  release      lost      \-     \-       \-    \-      
 r22     257bc38   257bc38  global route -0.01     -0.01  0.00     0     \-           not recorded
 r22     257bc38   257bc38  route        -0.532    \-     -0.775   \-    0 (router)   not recorded
 r22     257bc38   de5593a  sign-off     +0.136    0      +0.043   \-    0            2.541 (132,104 cells)
+r23     257bc38   e2e7d5f  release      +0.136    0      +0.043   \-    0            2.541 (equal to r22)
 ======= ========= ======== ============ ========= ====== ======== ===== ============ ==========================
 
 Records:
@@ -86,6 +87,11 @@ Records:
   tests, the full-scale tone case in full, and the new layout with its
   sign-off and own checks; ``r22_worst_paths.txt`` and
   ``r22_MANIFEST.sha256`` go with it.
+- ``r23_release_1_0.rst``: release 1.0, ``make signoff release RELEASE=1``
+  from a clean checkout of ``e2e7d5f``: its rebuild equal to r22 from
+  synthesis to the views, SIGNOFF PASS at the release bars with every
+  recorded figure equal, every own check passed; ``r23_MANIFEST.sha256``
+  goes with it.
 
 The route and ECO round 1 rows of r10 are the flow's own readings of the
 extraction at each corner's capacitance, taken by the ECO round that

@@ -41,10 +41,17 @@ record written). Every own check passed on it: reset-xcheck, power-intent,
 scan-flush (8 of 8 chains), power (idle 3.50%, half load 50.93%),
 gated-share-final (99.44%), check-final (49 of 49, after the outline
 check's fix in `a5864c4`) and read-views (54 of 54). The hand-off views in
-`views/` are r22's. Release 1.0 is not declared: no release run has ended
-from a clean checkout (r21, of the block before this change, was lost
-unread when its machine was replaced). The kit's extra DRC rules found no
-marker on r22's final GDS (`make drc-extra`, 862 rules, 4,773 s).
+`views/` are r22's. The kit's extra DRC rules found no marker on r22's
+final GDS (`make drc-extra`, 862 rules, 4,773 s).
+
+**Release 1.0: `e2e7d5f` (run r23).** `make signoff release RELEASE=1` from
+a clean clone of `e2e7d5f` with an empty build folder rebuilt r22's block
+in 2 h 49 min, equal to it from synthesis to the views (dates in the GDS
+and SPEF headers aside), printed SIGNOFF PASS at the release bars (32
+checks; every figure recorded in `runs/signoff.csv` measured again and
+equal; `rebuilt` holds the committed views equal to the rebuild), passed
+every own check and wrote the manifest `runs/r23_MANIFEST.sha256`
+(runs/r23_release_1_0.rst).
 
 ## Targets and results
 
@@ -52,7 +59,9 @@ Figures of the final block come from run r22: a clean clone of `257bc38`
 (its layout stages and constraints as in r15, its views written as since
 r19), built with an empty build folder and signed off (1.6d) with `--record` at
 `de5593a` (runs/r22_solver_read_back.rst). The own checks ran on the same
-build at `de5593a`, check-final again at `5c97036`.
+build at `de5593a`, check-final again at `5c97036`. The release run r23
+(`e2e7d5f`) rebuilt the same block and measured every recorded figure and
+every own check's reading again, equal.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -123,7 +132,7 @@ Closed:
   sums by `make release`. The LEF, both Liberty models, the SDC and the
   compressed netlist are committed in `views/`, and sign-off's `rebuilt`
   check holds every rebuild to them; those of r22 were committed from its
-  build. `make read-views` reads each view as the chip reads it and is an
+  build, and r23's clean rebuild wrote them again byte for byte. `make read-views` reads each view as the chip reads it and is an
   own check of `make signoff` (54 of 54 on r22's views).
 - Integration notes (`doc/integration.rst`): views, outline and pin table,
   supply grid and drop, clock insertion delays, port budgets, scan chains,
@@ -143,13 +152,6 @@ Closed:
 
 Open:
 
-- Release 1.0 is not declared. It needs one `make signoff release
-  RELEASE=1` from a clean checkout with an empty build folder. r21, such a
-  run of the block before `257bc38`, was lost unread with its machine
-  (runs/r21_release_1_0.rst). r22 was built in one clean run but signed off
-  in a second step, on the same build after the bench's and the views'
-  commits, and not at the release bars. Its views were committed from its
-  own build, so no rebuild has yet shown them reproducible.
 - Sign-off leaves out the kit's extra DRC rules (`decks.extra_rules =
   false` in `signoff/dijon_wdrc.toml`), as a release of a block over 10,000
   cells does, so `make drc-extra` runs them on their own through `signoff
